@@ -156,6 +156,12 @@ open when the flag is 1 and it is not complete. It is complete when the flag is 
 the expected count is known and the base equals it. A transfer has at most 32,767
 fragments (sequence 0 to 32,766).
 
+The one-bit generation tells two successive uses of a transfer number apart, and no
+more. Every copy of a fragment of one use must therefore have left the network before
+the next use of the same transfer number completes. A copy that arrives later reopens
+the transfer under rule 3 of the table below, and the following use of that generation
+then loses fragments as duplicates.
+
 4.2 Arrival rules
 -----------------
 
@@ -193,13 +199,14 @@ overflow entry of the transfer is freed.
 
 The ack event of an arrival carries the context after the update: cumulative is the
 new base, sack the window from the new base, and complete and generation the new
-state. Rules 2, 4, 5, 6, 7, 9 and 11 change nothing.
+state. Rules 2, 4, 5, 6, 7, 9 and 11 record nothing, but every
+update, whatever its rule, moves overflow bits into the window as section 4.3 gives.
 
 4.3 Overflow table and merge operations
 ---------------------------------------
 
-The overflow table holds fragments of the two blocks of 64 past the window. It has
-eight entries, shared by all banks. An entry holds a transfer, a block number
+The overflow table holds fragments from 64 to 127 past the window base, which fall
+in at most two blocks of 64. It has eight entries, shared by all banks. An entry holds a transfer, a block number
 (sequence divided by 64) and a 64-bit map. A fragment under rule 10 sets its bit in
 the entry of its transfer and block, or takes a free entry. When several arrivals
 need a free entry in one cycle, they are served in the order of their update
@@ -215,6 +222,16 @@ writes back and sends its own ack event with the merge flag set. It may schedule
 another one. Until it has run, the base of the transfer is behind the fragments
 received, so a fragment up to 64 past the true window can still be recorded in the
 overflow table or NACKed, and the sack bit at the base can be set.
+
+The run of an arrival covers the window as it stood before its own write moved
+overflow bits in. Bits moved in at the new base are advanced over by the merge
+operation, not by the arrival. An arrival that follows another of the same transfer in
+the next cycle can also miss the bits that the first one moved in, so its event can
+show a base that a merge event then advances. A fragment found among such bits is
+reported as a duplicate. A merge operation with nothing left to do still sends its
+event. Whether an allocation finds the table full can depend on the cycle in which
+another update frees an entry, and an entry emptied by an update can be taken by an
+allocation in the same cycle.
 
 4.4 Ordering
 ------------
@@ -272,8 +289,9 @@ The grant is valid two cycles after its request is transferred. When no path is
 enabled, ``tx_req_ready`` is low and the status bit ``no_path`` is set.
 
 An accepted feedback word adjusts the weight of its path as the following table
-gives. The minimum is at least 1, so an enabled path never reaches weight 0. Credits
-follow a weight change at the next reload.
+gives. The minimum is at least 1, so an enabled path never reaches weight 0 through
+feedback. Credits follow a weight change at the next reload. A word transferred in
+cycle 0 changes the weight at the end of cycle 1.
 
 ======= =============================================
 Kind    New weight
@@ -284,6 +302,12 @@ loss    the larger of floor(weight / 2) and the minimum
 timeout the larger of floor(weight / 2) and the minimum
 other   unchanged
 ======= =============================================
+
+The result of ECN, loss and timeout is raised to the minimum even where that is above
+the old weight, and a clean ack leaves a weight at or above the maximum unchanged. An
+APB write to a path register does not change its credit, and a disabled path keeps its
+credit. A path written with weight 0 is picked only in a reload cycle, and its credit
+stays 0.
 
 6. Registers
 ============
@@ -319,7 +343,9 @@ Address     Name          Type Reset        Content
                                             (i = 0 to 63)
 =========== ============= ==== ============ ==============================================
 
-A write of 0 to the minimum weight stores 1. With ``rx_enable`` at 0, ``rx_ready``
+Bits that the table does not name read 0, and writes to them are ignored. ``prdata``
+is 0 for a write and for an access that ends with ``pslverr``. A write of 0 to the
+minimum weight stores 1. With ``rx_enable`` at 0, ``rx_ready``
 is held low, and with ``tx_enable`` at 0, ``tx_req_ready`` is held low. A path
 register reads back the current weight, which feedback changes.
 
@@ -331,14 +357,18 @@ core through a four-phase handshake: a request level with the held address, data
 direction, and an acknowledge level with the held read data and error. Both levels
 are idle at 0, and each is synchronized by two flip-flops. A further synchronized
 signal, core_ready, tells the pclk side that the core is out of reset and
-initialized. Every access therefore takes several ``pclk`` cycles, about five.
+initialized. Every access therefore takes several ``pclk`` cycles.
 
 In the access phase the pclk side starts the handshake when core_ready is 1 and the
 acknowledge of the previous access has returned to 0. While that acknowledge is
 still 1, ``pready`` stays low until it falls. When core_ready is 0 at the start, or
 falls while the access waits, the access ends at once with ``pslverr`` and the
 request is dropped. The core performs an access once, on the rising edge of a
-request that it sees after its initialization.
+request that it sees after its initialization. An access to an unmapped address goes
+through the handshake, does nothing in the core and ends with ``pslverr``. When
+core_ready is seen at 0 in the cycle in which the acknowledge arrives, the access ends
+with ``pslverr``. At 100 MHz against 1.0625 GHz an access takes about six ``pclk``
+cycles from the setup phase.
 
 8. Resets
 =========

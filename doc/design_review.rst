@@ -1,0 +1,132 @@
+..
+   ==========================================================================
+   design_review.rst : review findings, fixes and covering runs
+   ==========================================================================
+
+=======================
+Arras-MRT design review
+=======================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements by working concrete cases through
+it, recomputing its budgets and looking for the design's own hazards. Rows R1 to
+R14 come from the review of the plan before design work, and rows C1 to C6 from a
+second review of the tracker's micro-architecture. Rows A1 to A5 are changes made
+to the architecture while the specification was written, which were reviewed in
+the same way. Each fault is given in the following table with its failing case,
+its severity, the fix or the reason for none, and the run that covers it.
+
+==== ==================================================== ========== ============================================ ==========================
+Case Failing case                                         Severity   Fix, or reason for none                      Covered by
+==== ==================================================== ========== ============================================ ==========================
+R1   Fragments 70 and 71 at base 0 in successive cycles   Critical   Lookup in M against the registered table,    update_pipeline.m,
+     both miss the table and both allocate. The spare                corrected in U by its own pipeline's         +test=back_to_back
+     entry is never freed, and eight such pairs fill the             previous set or allocation.
+     table.
+R2   Fragment 64 first, then 0 to 63 in order. Every base Serious    W moves exposed table bits into the window   update_pipeline.m,
+     move exposes block 1 and schedules a merge, 64 in               it writes. A merge is scheduled only when    +test=overflow
+     all, and the bank falls to about 265 M/s.                       the bit at the new base came from the table.
+R3   A late copy of a fragment of a completed transfer    Critical   Generation bit, count 0 while unknown,       tracker_messages.m,
+     reopens it, and after reuse the real fragment is                complete when the base equals the count.     +test=completion
+     dropped as a duplicate. The context also needed 34              Same generation is a duplicate, the other
+     bits.                                                           reopens. Completion frees the entries. At
+                                                                     most 32,767 fragments.
+R4   A registered ack_ready or tx_grant_ready repeats an  Critical   The ready inputs drive the output register's +test=backpressure, placed
+     event, loses one, or halves the rate.                           load enable directly, with a spare entry     timing at SS
+                                                                     ahead. The ready outputs are registered,
+                                                                     with a skid entry at each input.
+R5   With weights of 1 the reload cycle grants nothing    Serious    A second find-next-set picks in the reload   +test=sprayer
+     (rate 4/5 with four paths, 1/2 with one). Loss                  cycle. The minimum weight is at least 1.
+     feedback can bring all weights to 0, and tx stalls              With no enabled path, tx_req_ready is low
+     for good.                                                       and no_path is set.
+R6   rst_n alone clears the core side of a toggle         Critical   Four-phase level handshake idle at 0 on both +test=resets,
+     handshake. After release the core repeats the last              sides, with core_ready synchronized to pclk. +test=registers
+     write, and every later read returns the previous                Not ready ends an access with pslverr.
+     access's data.
+R7   Gated registers get no edge during the synchronous   Critical   The enable of each clock gate is ORed with   Four-state reset
+     reset, so path enables, weights and counters stay               its domain's reset.                          simulation
+     unknown after reset.
+R8   scan_en held at 1 in shift leaves the gated          Serious    scan_en is a free input at 4 ns in shift and Sign-off timing in shift
+     registers untimed and their hold unrepaired, and FF             held by case analysis only in func. Hold     mode at FF
+     hold then fails at sign-off.                                    repair uses both modes.
+R9   The U loop with a 16-bit compare, a wide fan-out and Critical   Classification and block candidates in M, a  Placed timing at SS
+     a 16-bit add is about 1,200 ps in LVT at SS against  (estimate) registered consumed mask, a one-gate bit
+     a 750 ps budget.                                                set, and a new base joined from a block
+                                                                     candidate and the first-zero index.
+R10  The cells ceiling allows 150,000 synthesized cells,  Note       No change. The ceiling bounds the            Placed-instance count in
+     and the limits hold no skew or insertion target.                synthesized netlist, whose count moves with  each run record, the
+                                                                     settings. Size is held by the placed-        project's clock script
+                                                                     instance count, UPDATE_PIPES and the fixed
+                                                                     outline, and skew and insertion with SRAM
+                                                                     pins by the clock script.
+R11  All 64 transfers in one bank give exactly 531.35 M/s Serious    sustained_mfps comes from the workload over  +test=workload,
+     against 531.0, so one merge in 1,500 arrivals or a              all banks in a steady window. The one-bank   +test=one_bank
+     window that includes the fill fails the figure.                 run prints its own figure on in-window
+                                                                     traffic.
+R12  Ack registers fed through the macro rows arrive      Serious    A north-strip tap on the trunk, and port     Sign-off clock check at SS
+     about 55 ps from the mean clock arrival, past the 47            registers within 30 ps of the mean.          and FF, the project's
+     ps limit.                                                                                                    clock script
+R13  R to A cannot stall. If D stops only when a result   Serious    D dispatches only against a free credit that +test=backpressure
+     FIFO is full, the ops already in R, M, U and W                  counts results in flight.
+     overrun it.
+R14  Sign-off adds the macro power estimate to the        Note       No change to the limit, which is then        Sign-off power and IR
+     macros' Liberty clock energy, so IR sees about twice            stricter than the estimate alone. The grid   checks
+     the estimate.                                                   is sized for the sum.
+C1   Fragment 70 held at base 0, then 1 to 63 and 0.      Critical   Record by the fragment's own block. Release  update_pipeline.m,
+     Looked up by the fragment's own block, the jump to              from both blocks that the written window     +test=overflow
+     64 never releases block 1 and the transfer stops at             spans. W carries the bits released by each W
+     70. Looked up by the block after the base, the next             into the next W of the same transfer.
+     op's lookup races the release in W and its fragment
+     lands in a freed entry. An op forwarded from U also
+     writes a window without the bits that the previous W
+     released.
+C2   A late fragment of the previous generation is        Critical   An open transfer flags a fragment of the     tracker_messages.m,
+     recorded in an open transfer of the new one. A new              other generation as stale and changes        +test=completion
+     generation 0 still at base 0 and count 0 equals the             nothing. The base's spare bit becomes an
+     idle word, so a late fragment can reopen it.                    explicit open flag.
+C3   Base 63 with 64 to 126 received, then 63 and 127 in  Critical   M also forms block + 2, and U selects with a update_pipeline.m,
+     successive cycles. The second op's candidates were              registered flag that the previous U crossed  +test=back_to_back
+     formed from base 63, so its base becomes 64 instead             a block.
+     of 128.
+C4   An entry emptied in W is still valid in the state    Critical   W's frees are forwarded to the lookup in M.  update_pipeline.m,
+     that the next op looks up in M. That op sets a bit              An entry that receives a set in the cycle it +test=overflow
+     in it while another pipeline allocates it, marking a            would be freed is kept.
+     fragment of another transfer.
+C5   Reset assertion from the asynchronous synchronizer   Serious    Assertion and release both pass two plain    Four-state reset
+     reaches synchronous logic at any point of the cycle             flops after the asynchronous synchronizer    simulation, +test=resets
+     and can corrupt a core register or leave half an ack            before any logic or clock gate uses the
+     event.                                                          reset.
+C6   A second APB access right after the first finds the  Serious    pslverr at once only when core_ready is 0.   +test=registers
+     previous acknowledge still 1 and ends with pslverr.             With the old acknowledge still 1, pready
+                                                                     stays low until it clears, and then the
+                                                                     access starts.
+A1   The context becomes base 15, open 1, count 15 and    Note       Sequence 32,767 and above is out of range.   tracker_messages.m,
+     generation 1 (C2). A transfer of 32,767 fragments                                                            +test=completion
+     ends at base 32,767, which fits, and a sequence of
+     32,767 or more cannot be held.
+A2   The table reaches the two blocks after the window    Note       Record by the fragment's own block, release  +test=overflow
+     (distance from the base below 128). Base 10 puts                from the two blocks the window spans (C1),
+     fragment 137 in block 2, not block 1, and 138 is                NACK from 128 past the base.
+     NACKed.
+A3   Ack events gain the stale and merge flags. Without   Note       Flags stale (bit 107) and merge (bit 109).   +test=completion,
+     them a stale fragment reads as a duplicate, and a               At most one of duplicate, nack, out_of_range +test=overflow
+     merge event reads as an arrival on path 0.                      and stale is set.
+A4   Both resets get a minimum of 50 ns. The plan gave    Note       rst_n and presetn are held for at least 50   +test=resets at 50 ns,
+     three pclk periods plus the synchronizer depth                  ns, five pclk periods, which covers both     four-state reset
+     without a figure. With the two extra flops of C5, a             domains with a period to spare.              simulation
+     presetn assertion acts on the pclk logic at the
+     third edge and reaches the core about 32 ns after
+     the pin falls.
+A5   Base 0 with 1 to 63 received, then 0 and 130 in      Serious    M adds a far class (128 to 191 past the      update_pipeline.m,
+     successive cycles. M classes 130 as beyond and NACKs            base), which U records when the previous U   +test=back_to_back
+     it, but handled in order it lies 66 past the new                consumed its position and NACKs otherwise.
+     base 64 and must be recorded.
+==== ==================================================== ========== ============================================ ==========================
+
+Bench runs are named by their plusargs, and the Murphi models
+(``model/murphi/tracker_messages.m`` and ``model/murphi/update_pipeline.m``) are
+run by ``make model``. The fixes are described in the specification, section 5
+for the tracker, sections 7 and 8 for the APB bridge and the resets, and section
+10 for the clock tree.

@@ -1,0 +1,753 @@
+..
+   ==========================================================================
+   specification.rst : design, floorplan and clocking of mrt
+   ==========================================================================
+
+==============================
+Arras-MRT design specification
+==============================
+
+1. Design
+=========
+
+``mrt`` is the multipath fragment sprayer and reorder tracker of one port of an
+800 GbE NIC. It is built in ASAP7 for a core clock of 1.0625 GHz (period 941 ps)
+at the SS corner (0.63 V, 100 C), and is signed off at SS and FF in the
+functional and scan shift modes. The NIC holds two instances, one per port, each
+placed as a hard macro.
+
+The block has two data paths. The reorder tracker takes fragment descriptors from
+the receive parser, updates the arrival window and context of the transfer in one
+of eight banks, and sends an ack event to the ack generator. The sprayer gives
+every transmit request a path entropy from a weighted table of 64 paths and
+adjusts the weights from path feedback. The two paths share only the clock and the
+register bus. Control, status, counters and the path table are reached over an APB
+port in its own 100 MHz domain.
+
+Ports, fields, arrival rules, ordering, registers, APB accesses and resets are
+fixed in the interface specification and are referred to here by its section
+numbers. The design is implemented flat, as one level with the top module ``mrt``.
+
+The main figures of the block are given in the following table.
+
+====================== ======================================== ==================================
+Item                   Value                                    Basis
+====================== ======================================== ==================================
+Core clock             1.0625 GHz (941 ps) at SS, 0.63 V, 100 C Requirement
+APB clock              100 MHz, asynchronous to clk             Requirement
+Open transfers         2,048 in eight banks of 256              Requirement
+Arrival-to-ack latency 7 cycles without contention              Section 3
+Sustained arrival rate At least 531 M fragments/s               Section 13.4
+Update pipelines       UPDATE_PIPES = 8 (4 to 8 allowed)        Section 3
+SRAM macros            16 fakeram7_128x64 and 8 fakeram7_256x32 Section 4
+Placed instances       About 50,000                             Estimate
+Core                   217.4 x 145.0 um at 52% utilization      Estimate, not frozen (section 9.1)
+SLVT share             At most 35% of cells                     Requirement
+====================== ======================================== ==================================
+
+2. Block diagram
+================
+
+The data flow between the units is shown below.
+
+::
+
+   west                        tiles                        channel           north
+   rx_desc -> input stage -> dispatch -> update pipeline p -> result FIFO p -> ack merge -> ack_event
+                            bank and       |  ^        |
+                            merge queues   v  |        v
+                                       macros of     overflow table
+                                       bank p        (all banks)
+
+   fb_data -> input stage ----------------------+
+   (west)                                       v                                east
+   tx_req  -> input stage ------------------> sprayer -> grant output stage -> tx_grant
+   (east)                                       ^
+                                                | path table
+   APB (south, pclk) -> APB bridge => registers and counters (clk)
+
+The units are listed in the following table, one module each.
+
+================== ================== =========== ==================================================
+Unit               Module             Region      Function
+================== ================== =========== ==================================================
+Input stages       mrt_input_stage    West, east  Port register and skid entry of rx, fb and tx_req
+Output stages      mrt_output_stage   North, east Spare entry and output register of ack and
+                                                  tx_grant, loaded by the ready input
+Dispatch           mrt_dispatch       Dispatch    Bank steering, bank and merge queues, slot and
+                                                  credit checks, initialization sweep
+Update pipeline    mrt_update_pipe    Tile        Stages R, M, U and W of one bank, with forwarding
+Window memory      mrt_window_ram     Tile        Two fakeram7_128x64 split by depth, with the depth
+                                                  mux
+Context memory     mrt_context_ram    Tile        One fakeram7_256x32
+Run search         mrt_run_search     Tile        Prefix AND and first-zero index in U
+Population count   mrt_popcount       Tile        Compressor tree in W
+Overflow table     mrt_overflow_table Channel     Eight entries for all pipelines, and their
+                                                  allocation
+Result FIFO        mrt_result_fifo    Channel     Four results for each pipeline
+Ack merge          mrt_ack_merge      North strip Round-robin pick of one result per cycle
+Tracker            mrt_tracker        .           Dispatch, pipelines, memories and overflow table
+Sprayer            mrt_sprayer        East column Path table, selector and weight update
+APB bridge         mrt_apb_bridge     South strip APB slave and four-phase handshake to the core
+Registers          mrt_regs           South strip Control, status, counters and register decode
+Synchronizer       mrt_sync           .           Two-flop synchronizer of one level
+Reset synchronizer mrt_reset_sync     South strip Asynchronous-assert synchronizer followed by two
+                                                  plain flops
+Clock gate         mrt_clock_gate     .           Integrated clock gate with its test enable on
+                                                  scan_en
+================== ================== =========== ==================================================
+
+3. Pipeline
+===========
+
+An arrival without contention passes the stages in the following table. Cycle 0
+is the cycle of its rx transfer, and its ack event is on the port in cycle 7, as
+the interface specification requires (section 4.5).
+
+===== ===== =========== ==============================================================
+Cycle Stage Unit        Work
+===== ===== =========== ==============================================================
+0     input Input stage Descriptor captured at the west edge
+1     D     Dispatch    Bank select, bank queue (bypassed when empty), slot and credit
+                        check, dispatch
+2     R     Pipeline    Address and enables to the bank macros, captured at the end of
+                        R. One-hot of sequence bits 5:0
+3     M     Pipeline    Read data, depth mux, forward from W, classification, block
+                        candidates, overflow lookup
+4     U     Pipeline    One-cycle loop. Forward from U, correction, bit set, run
+                        search, new base, clear, overflow request
+5     W     Pipeline    Context and window written with released overflow bits. SACK
+                        rotation, population count, result register
+6     A     Ack merge   FIFO bypass, round-robin pick, ack output register at the
+                        north edge
+7     out   .           ack_valid high with the event
+===== ===== =========== ==============================================================
+
+Every macro is single-port. An op dispatched by D in cycle t reads in t+1 and writes
+in t+4. D holds back an op for bank b while the op in U of the same pipeline is
+for bank b, because that op writes in the next cycle. A bank busy with one transfer
+therefore runs three reads and then three writes, which is one op every two
+cycles.
+
+Stages R to A never stall. D dispatches an op only against a free credit of the
+pipeline's result FIFO, which has four entries. A credit returns when its result
+leaves the ack merge, six cycles after dispatch. Four credits thus carry 0.67
+ops per cycle and pipeline, above the 0.5 of a bank.
+
+Pipeline p serves the banks b with b mod ``UPDATE_PIPES`` equal to p. At the
+planned value of 8 each pipeline has one bank. With fewer pipelines (down to 4)
+a pipeline serves two banks and dispatches one op per cycle. The sustained rate
+holds, and only the peak absorption over banks drops.
+
+4. Memories
+===========
+
+Each bank has three macros behind two wrappers, as listed in the following table.
+Bits 2:0 of the transfer number select the bank and bits 10:3 the row.
+
+=========== =============== ============= ======== ===== ====================================
+Memory      Macro           Size (um)     Per bank Total Content
+=========== =============== ============= ======== ===== ====================================
+Window low  fakeram7_128x64 16.72 x 21.60 1        8     Rows 0 to 127, 64-bit arrival window
+Window high fakeram7_128x64 16.72 x 21.60 1        8     Rows 128 to 255
+Context     fakeram7_256x32 8.36 x 42.00  1        8     Context word (section 5.1)
+=========== =============== ============= ======== ===== ====================================
+
+Row bit 7 selects the window macro, and only the selected macro is enabled. The
+select is registered with the read, and the read data pass a 2:1 depth mux at the
+start of M. The mux adds one gate level inside the read path budget (section 13.2)
+and no cycle.
+
+The architecture first used one 256x64 macro per bank. That shape is withdrawn
+for yield, and each bank uses two 128x64 macros split by depth instead. The two
+are compared in the following table.
+
+================== =============== =================== ==========================================
+Shape              Macros per bank Area per bank (um2) Read data path
+================== =============== =================== ==========================================
+256x64 (withdrawn) 1               702.2               Macro
+128x64 by depth    2               722.3               Macro and a 2:1 mux with registered select
+================== =============== =================== ==========================================
+
+The kit installs the withdrawn shape as ``fakeram_256x64`` (LEF, Liberty and
+Verilog). The flow copies the platform into the build folder and deletes that
+shape from the copy before synthesis, so no step can map to it. A project script
+checks the final netlist and the copy for any macro of the 256x64 shape and fails
+if it finds one.
+
+The kit's model of ``fakeram7_128x64`` is an empty stub. The project therefore
+writes behavioural models for both macros (registered read, plain write, read
+data held while ``ce_in`` is low), and the wrappers instantiate the kit's macros
+by name. The macro Liberty files hold a single typical view at 0.7 V, and any
+figure that rests on macro timing or power is an estimate. Their Liberty area
+(343.985 um2) differs from the LEF size, and the floorplan uses the LEF size.
+
+5. Reorder tracker
+==================
+
+5.1 Context and window
+----------------------
+
+The context word in the context macro is laid out as in the following table.
+The arrival rules that use it are given in the interface specification, section
+4.2.
+
+===== ========== ======================================================
+Bits  Field      Meaning
+===== ========== ======================================================
+14:0  base       Window base, the first fragment not yet received
+15    open       1 while the transfer is open or complete, 0 while idle
+30:16 count      Expected count, 0 while unknown
+31    generation Generation of the transfer number
+===== ========== ======================================================
+
+The initialization sweep writes zeros, which is the idle word. A transfer is
+complete when it is open, its count is known and its base equals the count. A
+15-bit base is enough, because the base of the largest transfer (32,767
+fragments) ends at 32,767.
+
+The window is kept in circular form. Fragment s is bit s mod 64, and the bits
+from the base position onwards hold the fragments base to base + 63. The SACK
+window at the port is this window rotated right by bits 5:0 of the new base, which
+W does outside the update loop.
+
+5.2 Forwarding and the update loop
+----------------------------------
+
+Forwarding covers every op whose write has not landed before its read. The op in
+M takes the value written by the op in W when the transfer matches, including the
+overflow bits that W merged. The op in U takes the output register of the
+previous U when the transfer matches, which is newer still.
+
+M classifies the op against its merged context. It decides the state, the
+generation match, out of range, and the distance d = s - base as below, in window,
+next, far or beyond. M also forms the block candidates blk(base), blk(base) + 1
+and blk(base) + 2, and compares the op's sequence and generation with those of
+the op then in U. Changes of state made by the previous U (opening, reopening,
+setting the count, completing) are then applied in U by selecting among results
+that M has prepared.
+
+The U loop holds no carry chain and no wide compare. It consists of the forward
+mux, the bit set, the run search, the first-zero index, the block select and the
+clear. The consumed-bit mask of the previous U is registered, and U corrects the
+class from M by it as in the following table.
+
+========== ================== =============================== ======================================
+Class in M Distance from base Position consumed by previous U Outcome in U
+========== ================== =============================== ======================================
+in window  0 to 63            no                              Bit set, or duplicate when already set
+in window  0 to 63            yes                             Below the new base, duplicate
+next       64 to 127          no                              Overflow set or allocation
+next       64 to 127          yes                             Now in the window, bit set
+far        128 to 191         no                              NACK
+far        128 to 191         yes                             Overflow set or allocation
+beyond     192 or more        .                               NACK
+========== ================== =============================== ======================================
+
+The new base joins the selected block candidate to the first-zero index. The run
+from the base can cross one block, so the candidate is blk or blk + 1. A
+registered flag records that the previous U crossed a block, and it moves the
+choice up by one, which is why blk + 2 is needed. Without it, base 63 with
+fragments 64 to 126 received, followed by 63 and 127 in successive cycles, would
+end at base 64 instead of 128.
+
+An open transfer treats a fragment of the other generation as stale and changes
+nothing.
+
+5.3 Overflow table
+------------------
+
+The table has eight entries, common to all pipelines. An entry holds a valid bit,
+the transfer (11 bits), the block (10 bits, sequence bits 15:6) and a 64-bit map.
+It records fragments 64 to 127 past the base, which lie in the block after the
+base's block or in the one after that. Fragments further out are NACKed.
+
+A fragment is recorded as follows. M looks up the entry of the fragment's own
+transfer and block in the table's registered state. The frees made by W in the
+same cycle are forwarded to this lookup, so an entry that W empties counts as
+absent. U corrects the lookup by the previous U's own set or allocation. The same
+transfer and block use that entry, and the same bit is a duplicate. U requests a
+set or an allocation, which takes effect at the end of U. Allocations from several
+pipelines in one cycle are served from pipeline 0 upwards, and free entries are
+taken from entry 0 upwards. A request left without an entry is NACKed in its
+event.
+
+Bits return to the window in W. W looks up the entries of its transfer for the
+two blocks that the written window spans, blk(new base) and blk(new base) + 1. It
+ORs the bits of them that lie inside the written window into the window and
+clears those bits from their entries. An op forwarded from U has not seen the bits
+that the previous W released. W therefore keeps the bits that the previous W
+added, with their transfer, and ORs them in when the transfer matches. The write
+that completes a transfer clears all entries of that transfer.
+
+Each cycle the map of an entry becomes (map and not clear) or set, and an entry
+whose map becomes zero is freed. An entry that receives a set in the cycle in which
+it would be freed is kept, to avoid marking a fragment in an entry that another
+pipeline allocates at the same time.
+
+5.4 Merge operations
+--------------------
+
+When the bit at the new base is among the bits that W released or carried, the run
+could continue past it. W then requests a merge operation for the bank and row.
+Otherwise no merge is needed, because the released bits wait in the window for the
+next arrival. When the op's own fragment is among the released or carried bits,
+its event is marked duplicate.
+
+Dispatch keeps a merge queue of four per bank and drops a request for a row that
+is already queued. Merge operations go ahead of the bank queue. D dispatches an op
+for bank b only while the merge queue of b and the ops of b in R, M, U and W
+number fewer than four, to keep the merge queue from overflowing. A merge operation is
+an op without a fragment. It reads, runs the search from the base, releases
+overflow bits, writes back and sends an event with the merge flag set, path 0 and
+no ECN.
+
+5.5 Dispatch and initialization
+-------------------------------
+
+Each bank has a queue of four descriptors that holds the row, sequence, path,
+last, ECN and generation. A descriptor is dispatched at once when its bank queue
+is empty and its pipeline is free. Otherwise it is queued, or refused when the
+queue is full, and ``STALL_BANKb`` counts the cycle. In each pipeline the merge
+queue comes first, then the bank queue, then the bypass. Two banks on one pipeline
+take turns.
+
+After reset, dispatch writes zeros to row r of all context and window macros in
+all banks at once, for r from 0 to 255 (row bit 7 selects the window macro). The
+sweep takes 256 cycles. Then ``init_done`` is set and the first op may be dispatched. The
+macros hold no reset state, so the sweep cannot be left out.
+
+5.6 Run search and population count
+-----------------------------------
+
+The run search is a parallel-prefix AND over the circular window from the base
+position, built as a Sklansky tree in which each level doubles the span of each
+prefix. A 64-bit span takes six levels. Its output gives the first zero at or
+after the base, and an all-ones window moves the base by 64. The population count
+of the written window is a tree of 3:2 compressors (carry-save full adders) in W.
+Both follow "Design of Wallace Tree Multiplier by Sklansky Adder" (IJERA vol. 3
+no. 1, 2013), section II for the compressors and section III for the Sklansky
+tree.
+
+6. Sprayer
+==========
+
+The sprayer sits in the east column beside the transmit ports. Its path table
+holds, for each of the 64 paths, an entropy (16 bits), a weight (8 bits), an
+enable and a credit (8 bits). The selection and weight rules are given in the
+interface specification, section 5.
+
+The pick is a one-cycle loop from the pointer. A second find-next-set over the
+enabled paths runs beside the first and supplies the pick in a reload cycle, so a
+reload costs no cycle. The grant is valid two cycles after its request transfer,
+and a stalled grant stops requests through ``tx_req_ready``.
+
+Feedback words enter at the west edge. They are registered there and cross the
+die to the sprayer in the next cycle, because the 450 ps input budget leaves too
+little time for the 200 um wire in the first one.
+
+7. Control
+==========
+
+The APB bridge and scan chain 7 are the only pclk logic. Registers and counters
+are in the clk domain and are reached through the bridge (interface
+specification, sections 6 and 7). The bridge holds the address, write data and
+direction in pclk registers and raises a request level. The core performs the
+access on the rising request after its initialization, and returns the read data
+and error in clk registers with an acknowledge level. The request, the
+acknowledge and ``core_ready`` each pass a two-flop synchronizer.
+
+The pclk side ends an access at once with ``pslverr`` only when ``core_ready`` is
+0. When the acknowledge of the previous access is still 1, it holds ``pready`` low
+until that acknowledge falls and then starts the access, so back-to-back accesses
+succeed.
+
+8. Clocks, resets and modes
+===========================
+
+8.1 Clocks and crossings
+------------------------
+
+The two clocks are defined as in the following table. Both are clocks in both
+modes.
+
+===== ==== ========== ========== ========================= =========================================
+Clock Port Functional Scan shift Uncertainty (setup, hold) Sinks (estimate)
+===== ==== ========== ========== ========================= =========================================
+clk   clk  941 ps     10 ns      28 ps, 10 ps              About 14,000 flops and 24 SRAM clock pins
+pclk  pclk 10 ns      10 ns      28 ps, 10 ps              About 150 flops of the APB bridge
+===== ==== ========== ========== ========================= =========================================
+
+The clocks are asynchronous, and the APB bridge is the only crossing. Each
+crossing and asynchronous input is bounded by ``set_max_delay`` to one core
+period (941 ps) in place of a setup check, and its hold check is removed. The
+bound lets a level settle before the second synchronizer stage samples it. The
+crossings are listed in the following table.
+
+============================== ==== ==== ========================================== ======
+Signal                         From To   Scheme                                     Bound
+============================== ==== ==== ========================================== ======
+Request                        pclk clk  Two-flop synchronizer                      941 ps
+Address, write data, direction pclk clk  Held by the bridge while the request is    941 ps
+                                         high, taken after the synchronized request
+                                         rises
+Acknowledge                    clk  pclk Two-flop synchronizer                      941 ps
+Read data, error               clk  pclk Held by the core while the acknowledge is  941 ps
+                                         high, taken after the synchronized
+                                         acknowledge rises
+core_ready                     clk  pclk Two-flop synchronizer                      941 ps
+rst_n                          pin  clk  Reset synchronizer and two plain flops     941 ps
+presetn                        pin  pclk Reset synchronizer and two plain flops     941 ps
+============================== ==== ==== ========================================== ======
+
+8.2 Resets
+----------
+
+Each domain has its own reset, asserted asynchronously at its pin. In each domain
+a reset synchronizer (two ``DFFASRHQNx1``) is followed by two plain flops, and
+only the second plain flop drives logic and clock gates. Assertion and release are
+therefore both synchronous to the domain clock, two cycles late for assertion and
+four for release. This is needed because an assertion taken straight from the
+asynchronous synchronizer would reach a register in mid-cycle and could leave part
+of it, or half of an ack handshake, changed.
+
+Logic flops use the reset synchronously, because no ASAP7 scan flop has an
+asynchronous reset. Every clock gate's enable is ORed with the reset of its
+domain, so gated registers are reset too. The clocks must run during reset.
+
+The minimum length of ``rst_n`` and ``presetn`` is 50 ns. In the pclk domain an
+assertion passes the two plain flops at the first two edges after the pin falls
+and acts on the logic at the third, within 30 ns. The core then sees the request
+fall two clk cycles later, and after an ``rst_n`` assertion the pclk side sees
+``core_ready`` fall within about 25 ns. The minimum covers both with more than one
+pclk period to spare. For clk, 50 ns is 53 periods.
+
+8.3 Modes
+---------
+
+The two modes are defined in the following table.
+
+===== ====== ===== ========================== =======================
+Mode  clk    pclk  scan_en                    Port delays
+===== ====== ===== ========================== =======================
+func  941 ps 10 ns Held at 0 by case analysis Budgets of section 13.3
+shift 10 ns  10 ns Free input, 4 ns           4 ns on every port
+===== ====== ===== ========================== =======================
+
+``scan_en`` is left free in shift because a clock gate whose test enable is held
+at 1 passes no edge in the timer, and its registers would be neither timed nor
+repaired for hold. Hold repair runs with the constraints of both modes.
+
+8.4 Scan
+--------
+
+Synthesis maps every flop to ``DFFHQNx1``, ``x2`` or ``x3`` and leaves the SDF
+and ICG cells out. Clock gates are mapped from their wrapper to ``ICGx1``, and
+scan insertion then swaps each flop for its SDFH twin on the database and stitches
+the chains in serpentine order by placement. The eight chains are given in the
+following table.
+
+====== ===== ================================= =================
+Chain  Clock Contents                          Length (estimate)
+====== ===== ================================= =================
+0 to 6 clk   All clk flops, balanced by length About 2,000 each
+7      pclk  All pclk flops                    About 150
+====== ===== ================================= =================
+
+No chain crosses a domain, so no lockup latch is needed. SDFH flops have only
+QN. Each stage inverts, and the shift test accounts for the parity of each chain.
+Only the reset synchronizers (``DFFASRHQNx1``, which has no scan twin) stay out of
+the chains. The two plain flops behind each are scanned like the rest, which is
+harmless in shift because a scan flop takes SI and ignores the synchronous reset
+at its D input. Clock gates take ``scan_en`` on their test enable. A chain does
+not end on the first stage of a synchronizer.
+
+9. Floorplan
+============
+
+9.1 Outline
+-----------
+
+The outline follows from the macro area and a cell-area estimate at 52%
+utilization and 1.5:1. It is not frozen. It is set again from the first synthesis
+with scan flops and is fixed at RTL freeze.
+
+The macros cover 16 x 16.72 x 21.60 + 8 x 8.36 x 42.00 = 5,778.4 + 2,809.0 =
+8,587.4 um2. The cell area is estimated in the following table, with each flop
+counted as an ``SDFHx1`` (0.3645 um2). The pipelines include about 4,600 hold
+buffers, about five for each of the 116 macro input nets of a tile (the two window
+macros share their address, write data and write enable).
+
+======================================= ====== ===============
+Unit                                    Flops  Cell area (um2)
+======================================= ====== ===============
+Update pipelines (8), with hold buffers 4,800  3,200
+Result FIFOs (8 x 4 x 112 bits)         3,600  1,400
+Dispatch, input stages, queues          1,600  750
+Overflow table                          700    400
+Ack merge                               350    250
+Sprayer                                 2,400  1,000
+APB bridge, registers, counters         800    650
+Clock tree and taps                     .      150
+Total                                   14,250 7,800
+======================================= ====== ===============
+
+The core is (8,587 + 7,800) / 0.52 = 31,514 um2. At 1.5:1 this is 217.4 x 145.0
+um, or 4,026 sites by 537 rows. A margin of 2.16 um (eight rows) on each side
+holds the pins and their buffers, which gives a die of 221.7 x 149.3 um.
+
+9.2 Regions
+-----------
+
+The data flow sets the plan. Descriptors and feedback enter west, acks leave
+north, requests and grants use the east edge, and APB enters south. The regions
+are placed as in the following table, in core coordinates with the origin at the
+southwest corner. Density is the estimated cell area over the free area.
+
+=========== ============== ============= ================================ =========== =======
+Region      x (um)         y (um)        Contents                         Cells (um2) Density
+=========== ============== ============= ================================ =========== =======
+Control     0 to 217.4     0 to 17.4     APB bridge, registers, counters, 650         17%
+                                         reset synchronizers
+Dispatch    0 to 19.6      17.4 to 127.6 rx and fb input stages, bank and 750         35%
+                                         merge queues, initialization
+South tiles 19.6 to 197.8  17.4 to 60.6  Banks 4 to 7                     4 x 400     47%
+Channel     19.6 to 197.8  60.6 to 84.4  Overflow table, result FIFOs,    1,800       42%
+                                         clock trunk
+North tiles 19.6 to 197.8  84.4 to 127.6 Banks 0 to 3                     4 x 400     47%
+Sprayer     197.8 to 217.4 17.4 to 127.6 Path table, selector, tx input   1,000       46%
+                                         stage, grant output stage
+Ack merge   0 to 217.4     127.6 to 145  Ack arbiter, spare entry, ack    250         7%
+                                         output register
+=========== ============== ============= ================================ =========== =======
+
+The west and east columns take 9% of the core width each and the strips 12% of
+its height each. The tile rows sit against the strips, and the channel takes the
+rest of the height. The densities rest on the estimate and will move with the
+first placement. The tiles are the fullest regions, and their logic spreads into
+the channel and the strips, which have room to spare.
+
+9.3 Tiles and macros
+--------------------
+
+Each tile is 44.57 um wide and 43.2 um tall and holds one bank: its context macro
+on the west side, its update pipeline in the middle and its two window macros
+stacked on the east side. Tile column c (0 to 3) starts at x = 19.6 + 44.57c and
+holds bank c in the north row and bank c + 4 in the south row. The parts of a
+tile are placed as in the following table, snapped to the site and row grid.
+
+============== ========================== ====================== =============
+Item           x from tile west edge (um) y from row bottom (um) Orientation
+============== ========================== ====================== =============
+Context macro  0 to 8.36                  0.6 to 42.6            MY, pins east
+Pipeline logic 10.36 to 25.83             0 to 43.2              .
+Window low     27.83 to 44.55             0 to 21.6              R0, pins west
+Window high    27.83 to 44.55             21.6 to 43.2           R0, pins west
+============== ========================== ====================== =============
+
+All macro pins are on the macro's west edge on M4. The window macros are placed
+unmirrored (R0) with their pins facing west into the tile's logic, and the context
+macro is mirrored about the vertical axis (MY) with its pins facing east.
+Neighbouring tiles therefore meet back to back, with no pins between them. Rows
+stop 2.0 um short of each macro in x and 1.08 um in y. The macros' hold time of
+50 ps calls for about five hold buffers on each input net, so a strip 4 um deep in
+front of each pin edge is held at half density to leave room for them. Macros are
+placed by script from this plan.
+
+9.4 Pins
+--------
+
+Pins are placed on the edges in the following table, 464 in all.
+
+===== ======================================== ==== ===== ===================================
+Edge  Ports                                    Pins Layer Placement
+===== ======================================== ==== ===== ===================================
+West  rx_valid, rx_ready, rx_desc, fb_valid,   132  M4    Along the edge, by the pin placer
+      fb_ready, fb_data
+North ack_valid, ack_ready, ack_event          114  M5    Along the edge, by the pin placer
+East  tx_req_valid, tx_req_ready, tx_req,      116  M4    Along the edge, by the pin placer
+      tx_grant_valid, tx_grant_ready, tx_grant
+South clk, rst_n, pclk, presetn, APB, scan_en, 102  M5    clk fixed 0.6 um from the west end
+      scan_in, scan_out                                   of the core, rst_n within the first
+                                                          20 um, the rest by the pin placer
+===== ======================================== ==== ===== ===================================
+
+10. Clock tree
+==============
+
+clk enters at the west end of the south edge, and the far corner of the macro
+field is about 360 um of wire away. A planned trunk runs north from the pin
+through the dispatch column to the channel (y = 72.5 um) and east along the
+channel to the sprayer, about 270 um. Taps leave the trunk as in the following
+table, and the tool builds the tree below each tap.
+
+============== =================================== ==================================================
+Tap            Leaves the trunk at                 Feeds
+============== =================================== ==================================================
+Control        The south end, near the pin         clk logic of the south strip (registers, counters,
+                                                   reset synchronizer)
+Dispatch       The west end of the channel         Input stages of rx and fb, queues, initialization
+Columns 0 to 3 The channel, at the middle of each  Flops and SRAM clock pins of the north and south
+               tile column                         tile of the column
+Channel        Along the channel                   Overflow table and result FIFOs
+North strip    The channel between columns 1 and 2 Ack merge and ack output register, over the north
+                                                   tile row on M7
+Sprayer        The east end                        Sprayer, tx input stage and grant output stage
+============== =================================== ==================================================
+
+The SRAM clock pins hang on the register tree of their tile, not on a tree of
+their own, so each macro is clocked with its pipeline's flops. The north-strip
+tap rises over the tile row on its own, and the ack output registers do not take
+the delay of a tile tree. pclk has a small tree of its own in the control strip.
+
+The clock targets are given in the following table. Because sign-off's latency
+and skew figures count registers only, a project script measures insertion and
+skew with the SRAM clock pins included. For ASAP7, sign-off allows a port
+register 5% of the period (47 ps) or 30 ps from the mean, and the plan uses the
+tighter 30 ps. None of these figures has been measured yet.
+
+============================ ====== ======================= ============ =====================
+Figure                       Limit  Sinks                   Corners      Measured by
+============================ ====== ======================= ============ =====================
+Insertion delay              350 ps All clk sinks, SRAM     SS, FF       Project clock script
+                                    clock pins included
+Skew                         80 ps  All clk sinks, SRAM     SS, FF       Project clock script
+                                    clock pins included
+Offset from the mean arrival 30 ps  Registers on port paths Every corner Sign-off clock check,
+                                                                         clock script
+Clock pin slew               60 ps  All clk and pclk sinks  Typical      Sign-off clock check
+============================ ====== ======================= ============ =====================
+
+11. Power
+=========
+
+The block's supply pins are the M9 straps of its mesh, which the NIC grid feeds.
+Signals route on M1 to M7, and the mesh on M8 and M9 reaches the cell rails
+through straps on M7, M6 and M5. The grid is built as in the following table. Via
+arrays from V6 upwards use a wider cut pitch than the tool's default, because the
+default breaks the DRC deck's cut spacing there.
+
+====== ========== =========================================== =================
+Layer  Direction  Use                                         Width, pitch (um)
+====== ========== =========================================== =================
+M1, M2 Along rows Cell rails                                  0.018, 0.54
+M5     Vertical   Straps over logic, joined to each M4 supply 0.120, 5.40
+                  bar of the macros they cross
+M6     Horizontal Straps                                      0.288, 5.40
+M7     Vertical   Straps                                      0.544, 10.80
+M8     Horizontal Mesh                                        1.600, 21.60
+M9     Vertical   Mesh and supply pins                        1.600, 21.60
+====== ========== =========================================== =================
+
+Static IR drop is at most 3% per rail, which is 21 mV for VDD and for VSS at the
+typical 0.7 V supply of the IR check. The macros are taken at 1.5 mW per 128x64
+and 1.7 mW per 256x32, 37.6 mW for all 24. Sign-off adds these estimates to the
+macros' Liberty clock energy (1.345 pJ an edge, at least 1.4 mW a macro at full
+rate, 34.3 mW for all). The grid is sized for the sum, about 72 mW. The power
+of the logic comes from the workload run and has not been measured yet.
+
+12. Cells and Vt
+================
+
+LVT is the base flavour of all cells, flops and clock buffers. SLVT may be used
+where timing needs it, up to 35% of the cell count, which a project script
+measures on the final netlist. RVT may replace LVT to recover leakage. The
+fractional-drive cells that the kit's platform excludes stay unused.
+
+13. Sizes and margins
+=====================
+
+13.1 Update loop
+----------------
+
+The U loop is the critical path of the design. Its logic budget at SS follows
+from the period as in the following table. The flop figures are read from the
+kit's LVT SS Liberty for ``SDFHx1`` at a mid-table slew and load.
+
+=========================================== ===
+Item                                        ps
+=========================================== ===
+Period                                      941
+Setup uncertainty                           -28
+Setup of SDFHx1                             -33
+Left for clock-to-output and logic          880
+Same before the 5% late derate (880 / 1.05) 838
+Clock-to-output of SDFHx1                   -90
+Logic budget of the loop                    748
+=========================================== ===
+
+Placed timing at SS with scan, 5% OCV and uncertainty measures the loop. No
+figure exists yet.
+
+13.2 Read path
+--------------
+
+The read path runs from the SRAM clock pin through the macro, the depth mux and
+the forward from W into the classification of M. Sign-off derates the macros by
+10% because their Liberty has only a typical view. The budget is given in the
+following table.
+
+================================================================== ====
+Item                                                               ps
+================================================================== ====
+Period less uncertainty and setup                                  880
+Macro clock to read data, 218 ps with 10% derate                   -240
+Left for logic and wire, before the 5% derate ((880 - 240) / 1.05) 610
+================================================================== ====
+
+These 610 ps cover the depth mux, the forward mux, the 16-bit subtract, the class
+compares and the wire from the far macro of the tile, about 45 um. The address
+path into the macros has 941 - 28 - 50 = 863 ps less its clock-to-output and is
+not critical.
+
+13.3 Port budgets
+-----------------
+
+Port budgets count from the mean clk arrival at the registers
+(``at_mean_arrival`` in the SDC). For an input with external delay E, the path
+from the pin to its register has 941 - E - 28 - 33 ps. For an output, the
+clock-to-output and the path to the pin have 941 - E - 28 ps. A port register may
+sit 30 ps from the mean and the 5% derate applies on top, which gives the worst
+input figure. The budgets are listed in the following table.
+
+==== ===== ============= =============== ================ ================
+Link Edge  External (ps) Input path (ps) Output path (ps) Worst input (ps)
+==== ===== ============= =============== ================ ================
+rx   west  380           500             533              448
+fb   west  450           430             463              381
+tx   east  420           460             493              410
+ack  north 470           410             443              362
+APB  south 4,000         5,939           5,972            5,628
+==== ===== ============= =============== ================ ================
+
+The tightest path is ``ack_ready``, which must reach the load enables of about
+115 flops in 362 ps. ``tx_grant_ready`` has 410 ps for the grant register.
+
+13.4 Throughput
+---------------
+
+The rates in the following table follow from the bank schedule of section 3.
+
+============================= ================== =================== ===============
+Case                          Arrivals per cycle At 1.0625 GHz (M/s) At 941 ps (M/s)
+============================= ================== =================== ===============
+800 GbE at 256-byte fragments .                  390.6               .
+Requirement                   .                  531.0               .
+One bank, in-window traffic   0.5                531.25              531.35
+64 transfers over eight banks Up to 1.0          Up to 1,062.5       Up to 1,062.7
+============================= ================== =================== ===============
+
+A bank allows one arrival every two cycles, which is just above the limit, and
+each merge operation takes the place of an arrival. The sustained figure therefore
+comes from the workload over all banks. With 64 transfers spread evenly, a bank
+sees one arrival every eight cycles, and the rx and ack links, one transfer per
+cycle each, set the rate. The all-bank figure is an estimate until the workload
+run measures it, and all rates rest on the behavioural SRAM models.
+
+13.5 Latency
+------------
+
+Latency without contention is 7 cycles, 6.59 ns at 941 ps, from the rx transfer
+to ``ack_valid`` (section 3). The depth mux sits inside M, so the split window
+macros add no cycle. A merge operation's event follows its arrival's event by at
+least four cycles.
