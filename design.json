@@ -9,6 +9,7 @@
     "rtl/mrt_output_stage.sv",
     "rtl/mrt_context_ram.sv",
     "rtl/mrt_window_ram.sv",
+    "rtl/mrt_prefix_or.sv",
     "rtl/mrt_run_search.sv",
     "rtl/mrt_popcount.sv",
     "rtl/mrt_overflow_table.sv",
@@ -24,14 +25,35 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mrt_tb",
-    "files": ["model/mrt_model.sv", "tb/mrt_tb.sv"],
+    "files": [
+      "model/mrt_model.sv",
+      "tb/mrt_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -51,9 +73,25 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/mrt_model.sv",
-  "macros": ["fakeram7_128x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/mrt_func.sdc"]},
-  "goal": {"figure": "bench_min_sustained_mfps", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Design of Wallace Tree Multiplier by Sklansky Adder (IJERA vol. 3 no. 1, 2013)"]}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/mrt_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_min_sustained_mfps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Design of Wallace Tree Multiplier by Sklansky Adder (IJERA vol. 3 no. 1, 2013)"
+    ]
+  }
 }

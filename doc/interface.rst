@@ -195,7 +195,9 @@ Rules 8 and 10 accept the fragment. When an accepted fragment has the last flag 
 the count is unknown, the count becomes s + 1. After rule 8 the base advances over
 every received fragment from the base onwards, and those bits leave the window.
 When the base then equals the known count, the transfer is complete, and every
-overflow entry of the transfer is freed.
+overflow entry of the transfer is freed. Completion needs the base to equal the count
+exactly, so a sender that sends fragments past the last one before the last one
+arrives can leave the transfer open for good.
 
 The ack event of an arrival carries the context after the update: cumulative is the
 new base, sack the window from the new base, and complete and generation the new
@@ -230,8 +232,8 @@ the next cycle can also miss the bits that the first one moved in, so its event 
 show a base that a merge event then advances. A fragment found among such bits is
 reported as a duplicate. A merge operation with nothing left to do still sends its
 event. Whether an allocation finds the table full can depend on the cycle in which
-another update frees an entry, and an entry emptied by an update can be taken by an
-allocation in the same cycle.
+another update frees an entry. An entry emptied by an update is free from the next
+cycle.
 
 4.4 Ordering
 ------------

@@ -39,3 +39,19 @@ reason = "scan flops are swapped in and stitched into eight chains after floorpl
 # ---------------------------------------------------------------- power
 [power]
 workload = "test=workload"
+
+# ---------------------------------------------------------------- ports that the limits leave to the project
+# Scan ports in func: chains 0 to 6 keep the shift share of the core period (40%).
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.376]
+output_ns = [0.0, 0.376]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
+# Resets are bounded as crossings; only the driver is set.
+[[timing.port]]
+name   = ["rst_n", "presetn"]
+modes  = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
