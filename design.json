@@ -68,7 +68,8 @@
       "+test=backpressure",
       "+test=resets",
       "+test=registers",
-      "+test=sprayer"
+      "+test=sprayer",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -231,7 +231,8 @@ operation, not by the arrival. An arrival that follows another of the same trans
 the next cycle can also miss the bits that the first one moved in, so its event can
 show a base that a merge event then advances. A fragment found among such bits is
 reported as a duplicate. A merge operation with nothing left to do still sends its
-event. Whether an allocation finds the table full can depend on the cycle in which
+event, also when an arrival completed the transfer in the meantime (the event then
+has complete set and changes nothing). Whether an allocation finds the table full can depend on the cycle in which
 another update frees an entry. An entry emptied by an update is free from the next
 cycle.
 
@@ -269,9 +270,11 @@ Without contention (empty queues, ``ack_ready`` high, no other arrival for the s
 bank in the cycles before) it is exactly 7 cycles. A merge operation's event follows
 its arrival's event by at least four cycles.
 
-The sustained rate is the number of rx transfers counted over a window of at least
-2,000 cycles that starts after the first ack event, divided by the window's length
-in time. With 64 transfers interleaved over all eight banks and ``rx_valid`` held
+The sustained rate is measured over 4,096 steady cycles after the first ack event.
+It is the mean, over every window of 2,048 consecutive cycles within them, of the rx
+transfers counted in the window divided by the window's length in time. The mean is
+needed because arrivals to one bank come in bursts of three every six cycles, so a
+single window counts one more or one fewer depending on where it starts. With 64 transfers interleaved over all eight banks and ``rx_valid`` held
 high, it is at least 531 M fragments/s. Each bank reads and writes a single-port
 memory for every arrival, so arrivals that all go to one bank reach at most one
 every two cycles (531.25 M/s), and each merge operation takes one arrival's place.

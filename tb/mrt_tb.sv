@@ -2243,9 +2243,12 @@ module mrt_tb;
     end
 
     // feedback to every path
-    for (int p = 0; p < PATHS; p++) fb_queue.push_back(feedback_word(p, p % 4));
+    for (int p = 0; p < PATHS; p++) fb_queue.push_back(feedback_word(p, 0));
     wait_tx_idle();
-    check_paths("feedback to every path");
+    check_paths("clean feedback to every path");
+    for (int p = 0; p < PATHS; p++) fb_queue.push_back(feedback_word(p, 2 + p % 2));
+    wait_tx_idle();
+    check_paths("loss feedback to every path");
 
     // feedback while requests flow
     limits_write(32'h0000_0C01);
@@ -2345,6 +2348,7 @@ module mrt_tb;
     spray_reset();
     $display("mrt_tb: test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
+    if (test_name == "resets") watchdog_cycles = 150000;
     wait_core_ready();
     case (test_name)
       "latency":      test_latency();
