@@ -3,7 +3,7 @@
 // ============================================================================
 
 module mrt #(
-  parameter int UPDATE_PIPES = 8
+  parameter int UPDATE_PIPES = 4
 ) (
   input  logic                                clk,
   input  logic                                rst_n,

@@ -5,7 +5,7 @@
 module mrt_dispatch
   import mrt_pkg::*;
 #(
-  parameter int UPDATE_PIPES = 8
+  parameter int UPDATE_PIPES = 4
 ) (
   input  logic                                         clk,
   input  logic                                         reset,

@@ -1,0 +1,90 @@
+# ============================================================================
+# flow.mk : make rules of the mrt flow, platform to placement
+# ============================================================================
+
+# Each stage runs again only when the content of its inputs changes. A stage's
+# stamp holds a hash of its inputs and is rewritten only when that hash moves,
+# so an unchanged netlist or database stops the chain.
+
+MRT_ROOT      ?= $(CURDIR)
+MRT_BUILD     ?= build/mrt
+MRT_PLATFORM  ?= build/platform/asap7
+MRT_STAMPS    := $(MRT_BUILD)/stamps
+MRT_LOGS      := $(MRT_BUILD)/logs
+MRT_TIMEOUT   ?= 3600
+YOSYS         ?= yosys
+OPENROAD      ?= openroad
+PYTHON_EXE    ?= python3
+
+MRT_RTL       := $(if $(MRT_RTL_FILES),$(MRT_RTL_FILES),$(shell sed -n '/"files"/,/]/p' design.json | grep -o 'rtl/[^"]*'))
+MRT_SDC       := $(if $(MRT_SDC_FILES),$(MRT_SDC_FILES),constraints/mrt_func.sdc)
+MRT_SETUP     := flow/mrt/setup.tcl flow/lib/libraries.tcl
+MRT_FLOW_LIB  := flow/lib/util.tcl flow/lib/scan.tcl
+MRT_OVERRIDES := rtl=$(MRT_RTL_FILES) sdc=$(MRT_SDC_FILES)
+
+export MRT_RTL_FILES MRT_SDC_FILES
+export MRT_BUILD_DIR    := $(MRT_BUILD)
+export MRT_PLATFORM_DIR := $(MRT_PLATFORM)
+
+.PHONY: platform synth floorplan place layout_picture mrt_force
+
+platform:       $(MRT_PLATFORM).done
+synth:          $(MRT_BUILD)/1_synth.v
+floorplan:      $(MRT_BUILD)/2_floorplan.odb
+place:          $(MRT_BUILD)/3_place.odb
+layout_picture: $(MRT_BUILD)/layout.png
+
+# ---------------------------------------------------------------- helpers
+# $(call mrt_stamp,files,extra text)
+define mrt_stamp
+@mkdir -p $(@D)
+@{ for file in $(1); do test -f "$$file" || { echo "error: $$file is missing" >&2; exit 1; }; \
+   printf '%s\n' "$$file"; cat "$$file"; done; echo '$(2)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs changed: $(@F)"; fi
+endef
+
+# $(call mrt_run,stage,command)
+define mrt_run
+@mkdir -p $(MRT_LOGS) $(MRT_BUILD)/reports
+@echo "running $(1), log in $(MRT_LOGS)/$(1).log"
+@start=$$(date +%s); \
+ if timeout $(MRT_TIMEOUT) $(2) > $(MRT_LOGS)/$(1).log 2>&1; then \
+   echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(MRT_LOGS)/times.txt; \
+ else \
+   status=$$?; tail -40 $(MRT_LOGS)/$(1).log; rm -f $@; \
+   echo "error: $(1) failed with status $$status" >&2; exit 1; \
+ fi
+endef
+
+# ---------------------------------------------------------------- platform
+$(MRT_STAMPS)/platform.sum: mrt_force
+	$(call mrt_stamp,flow/stages/platform.sh $(FLOW_HOME)/platforms/asap7/config.mk,$(shell find $(FLOW_HOME)/platforms/asap7 -type f -printf '%P %s ' | sha256sum))
+
+$(MRT_PLATFORM).done: $(MRT_STAMPS)/platform.sum
+	$(call mrt_run,0_platform,flow/stages/platform.sh $(MRT_PLATFORM))
+	@cp $< $@
+
+# ---------------------------------------------------------------- synthesis
+$(MRT_STAMPS)/synth.sum: mrt_force | $(MRT_PLATFORM).done
+	$(call mrt_stamp,design.json $(MRT_RTL) flow/stages/synth.tcl flow/mrt/clock_gate_map.v flow/mrt/abc_speed.script $(MRT_SETUP) $(MRT_PLATFORM).done,$(MRT_OVERRIDES))
+
+$(MRT_BUILD)/1_synth.v: $(MRT_STAMPS)/synth.sum
+	$(call mrt_run,1_synth,$(YOSYS) -c flow/stages/synth.tcl)
+
+# ---------------------------------------------------------------- floorplan
+$(MRT_STAMPS)/floorplan.sum: mrt_force $(MRT_BUILD)/1_synth.v
+	$(call mrt_stamp,$(MRT_BUILD)/1_synth.v $(MRT_SDC) flow/stages/floorplan.tcl flow/mrt/floorplan.tcl flow/mrt/pins.tcl flow/mrt/power.tcl $(MRT_SETUP) $(MRT_FLOW_LIB) $(MRT_PLATFORM).done,$(MRT_OVERRIDES))
+
+$(MRT_BUILD)/2_floorplan.odb: $(MRT_STAMPS)/floorplan.sum
+	$(call mrt_run,2_floorplan,$(OPENROAD) -no_init -no_splash -exit flow/stages/floorplan.tcl)
+
+# ---------------------------------------------------------------- placement
+$(MRT_STAMPS)/place.sum: mrt_force $(MRT_BUILD)/2_floorplan.odb
+	$(call mrt_stamp,$(MRT_BUILD)/2_floorplan.odb $(MRT_SDC) flow/stages/place.tcl flow/mrt/pins.tcl $(MRT_SETUP) $(MRT_FLOW_LIB) $(MRT_PLATFORM).done,$(MRT_OVERRIDES))
+
+$(MRT_BUILD)/3_place.odb: $(MRT_STAMPS)/place.sum
+	$(call mrt_run,3_place,$(OPENROAD) -no_init -no_splash -exit flow/stages/place.tcl)
+
+# ---------------------------------------------------------------- picture
+$(MRT_BUILD)/layout.png: $(MRT_BUILD)/3_place.odb scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $(MRT_BUILD)/3_place.def $@ --platform $(MRT_PLATFORM)

@@ -1,0 +1,243 @@
+# ============================================================================
+# util.tcl : OpenROAD session and check procedures
+# ============================================================================
+
+# ---------------------------------------------------------------- session
+proc read_technology {} {
+  foreach lef [concat [stdcell_lefs $::vt_flavors] [macro_lefs]] {
+    read_lef $lef
+  }
+}
+
+proc read_libraries {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat [stdcell_libs $corner $::vt_flavors] [macro_libs]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc set_parasitics {} {
+  source [file join $::platform_dir setRC.tcl]
+  # The platform gives M8 and M9 no resistance, which stops the grid checks.
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+}
+
+proc set_cell_limits {} {
+  set cells {}
+  foreach pattern $::dont_use_cells {
+    lappend cells {*}[get_lib_cells -quiet */$pattern]
+  }
+  set_dont_use $cells
+}
+
+proc log_step {name} {
+  if {![info exists ::step_start]} {
+    set ::step_start [clock seconds]
+  }
+  puts [format "step %-28s at %5d s" $name [expr {[clock seconds] - $::step_start}]]
+}
+
+proc stage_report {name} {
+  file join $::report_dir $name
+}
+
+# ---------------------------------------------------------------- constraints
+# Every SDC warning is an error here: OpenSTA only warns when a name matches
+# nothing, and such a constraint silently times nothing.
+proc read_constraints {files} {
+  foreach file $files {
+    set path [file join $::design_root $file]
+    if {![file exists $path]} {
+      error "constraint file $file is missing"
+    }
+    tee -variable messages -quiet [list read_sdc $path]
+    set problems [regexp -all -inline -line {^.*(?:Warning|WARNING|Error|ERROR).*$} $messages]
+    if {[llength $problems] > 0} {
+      puts [join $problems \n]
+      error "$file: [llength $problems] constraint warnings"
+    }
+  }
+}
+
+proc check_constraints {stage} {
+  set report [stage_report ${stage}_check_setup.rpt]
+  tee -variable messages -quiet {check_setup -verbose}
+  set channel [open $report w]
+  puts $channel $messages
+  close $channel
+  # check_setup returns 1 when every check is clean.
+  if {![check_setup]} {
+    puts $messages
+    error "check_setup failed, see $report"
+  }
+}
+
+# ---------------------------------------------------------------- supplies
+proc check_supplies {} {
+  set block [ord::get_db_block]
+  set missing 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$net isSpecial]} {
+        if {$missing < 20} {
+          puts "unconnected supply: [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        incr missing
+      }
+    }
+  }
+  if {$missing > 0} {
+    error "$missing supply pins are not connected"
+  }
+}
+
+# ---------------------------------------------------------------- macros
+# Every macro must be reached by grid vias on each supply, since its pins are
+# bars inside the macro that no cell rail touches.
+proc check_macro_straps {pin_layer} {
+  set block [ord::get_db_block]
+  set vias [dict create VDD {} VSS {}]
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia]} {
+          continue
+        }
+        set via [$wire getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$wire getTechVia]
+        }
+        if {[[$via getBottomLayer] getName] eq $pin_layer} {
+          dict lappend vias $name [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+        }
+      }
+    }
+  }
+  set problems 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach name {VDD VSS} {
+      set count 0
+      foreach via [dict get $vias $name] {
+        lassign $via x0 y0 x1 y1
+        if {$x0 >= [$box xMin] && $x1 <= [$box xMax] && $y0 >= [$box yMin] && $y1 <= [$box yMax]} {
+          incr count
+        }
+      }
+      if {$count == 0} {
+        puts "no $name strap reaches [$inst getName]"
+        incr problems
+      }
+    }
+  }
+  if {$problems > 0} {
+    error "$problems macro supplies are not reached by the grid"
+  }
+}
+
+proc check_macros {allowed_orientations} {
+  set block    [ord::get_db_block]
+  set core     [$block getCoreArea]
+  set grid     [expr {round([ord::microns_to_dbu 0.001])}]
+  set problems {}
+  set macros   {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    lappend macros $inst
+    set name   [$inst getName]
+    set master [[$inst getMaster] getName]
+    set box    [$inst getBBox]
+    if {![$inst isFixed]} {
+      lappend problems "$name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend problems "$name lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      lappend problems "$name is off the manufacturing grid"
+    }
+    set orient [$inst getOrient]
+    if {$orient ni [dict get $allowed_orientations $master]} {
+      lappend problems "$name has orientation $orient"
+    }
+  }
+  foreach first $macros {
+    foreach second $macros {
+      if {$first eq $second || [$first getName] > [$second getName]} {
+        continue
+      }
+      set a [$first getBBox]
+      set b [$second getBBox]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] &&
+          [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        lappend problems "[$first getName] overlaps [$second getName]"
+      }
+    }
+  }
+  if {[llength $problems] > 0} {
+    puts [join $problems \n]
+    error "[llength $problems] macro placement problems"
+  }
+  return [llength $macros]
+}
+
+# ---------------------------------------------------------------- reports
+proc write_timing_reports {stage} {
+  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 > [stage_report ${stage}_checks_max.rpt]
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -digits 1 > [stage_report ${stage}_checks_min.rpt]
+  report_tns -digits 1 > [stage_report ${stage}_tns.rpt]
+  report_wns -digits 1 > [stage_report ${stage}_wns.rpt]
+  report_worst_slack -max -digits 1 >> [stage_report ${stage}_wns.rpt]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > [stage_report ${stage}_drv.rpt]
+}
+
+proc design_area_report {stage} {
+  set block [ord::get_db_block]
+  set counts [dict create]
+  set cell_area 0.0
+  set macro_area 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+      continue
+    }
+    incr count
+    set cell_area [expr {$cell_area + $area}]
+    set flavor [lindex [split [$master getName] _] end]
+    dict incr counts $flavor
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  set channel [open [stage_report ${stage}_area.rpt] w]
+  puts $channel [format "%-24s %12d" "cells" $count]
+  foreach flavor [lsort [dict keys $counts]] {
+    puts $channel [format "%-24s %12d %8.1f %%" "cells $flavor" [dict get $counts $flavor] \
+      [expr {100.0 * [dict get $counts $flavor] / max($count, 1)}]]
+  }
+  puts $channel [format "%-24s %12.1f um2" "cell area" $cell_area]
+  puts $channel [format "%-24s %12.1f um2" "macro area" $macro_area]
+  puts $channel [format "%-24s %12.1f um2" "core area" $core_area]
+  puts $channel [format "%-24s %12.1f %%" "utilization" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  close $channel
+  puts [exec cat [stage_report ${stage}_area.rpt]]
+}

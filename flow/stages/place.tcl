@@ -1,0 +1,60 @@
+# ============================================================================
+# place.tcl : global and detailed placement with scan chains
+# ============================================================================
+
+source [file join [file dirname [info script]] .. mrt setup.tcl]
+source [file join $design_root flow lib libraries.tcl]
+source [file join $design_root flow lib util.tcl]
+source [file join $design_root flow lib scan.tcl]
+set_thread_count $thread_count
+file mkdir $report_dir
+
+# ---------------------------------------------------------------- design
+log_step "design"
+suppress_message STA 1212
+read_technology
+read_libraries $timing_corner
+read_db [file join $build_dir 2_floorplan.odb]
+read_constraints $sdc_files
+set_parasitics
+set_cell_limits
+
+# ---------------------------------------------------------------- global placement
+log_step "global placement"
+# A first pass without pins lets the pins follow their logic along each edge.
+global_placement -skip_io -density $place_density
+source [file join $design_root flow mrt pins.tcl]
+global_placement -timing_driven -density $place_density
+
+# ---------------------------------------------------------------- scan chains
+log_step "scan chains"
+set lengths [stitch_scan_chains $scan_chain_count $scan_pclk_chain scan_in scan_out 5.4]
+puts "scan chain lengths: $lengths"
+write_scan_chains [file join $build_dir scan_chains.txt]
+check_constraints 3_place
+
+# ---------------------------------------------------------------- repair
+log_step "repair"
+estimate_parasitics -placement
+repair_design
+log_step "setup repair"
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp
+
+# ---------------------------------------------------------------- legalize
+log_step "legalize"
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name [stage_report 3_place_check_placement.rpt]
+check_macros {fakeram7_128x64 R0 fakeram7_256x32 MY}
+global_connect
+check_supplies
+
+# ---------------------------------------------------------------- reports
+log_step "reports"
+estimate_parasitics -placement
+write_timing_reports 3_place
+design_area_report 3_place
+write_db  [file join $build_dir 3_place.odb]
+write_def [file join $build_dir 3_place.def]
+write_verilog [file join $build_dir 3_place.v]
