@@ -20,9 +20,9 @@ MRT_RTL       := $(if $(MRT_RTL_FILES),$(MRT_RTL_FILES),$(shell sed -n '/"files"
 MRT_SDC       := $(if $(MRT_SDC_FILES),$(MRT_SDC_FILES),constraints/mrt_func.sdc)
 MRT_SETUP     := flow/mrt/setup.tcl flow/lib/libraries.tcl
 MRT_FLOW_LIB  := flow/lib/util.tcl flow/lib/scan.tcl
-MRT_OVERRIDES := rtl=$(MRT_RTL_FILES) sdc=$(MRT_SDC_FILES)
+MRT_OVERRIDES := rtl=$(MRT_RTL_FILES) sdc=$(MRT_SDC_FILES) threads=$(MRT_THREADS)
 
-export MRT_RTL_FILES MRT_SDC_FILES
+export MRT_RTL_FILES MRT_SDC_FILES MRT_THREADS
 export MRT_BUILD_DIR    := $(MRT_BUILD)
 export MRT_PLATFORM_DIR := $(MRT_PLATFORM)
 

@@ -9,6 +9,9 @@ set build_dir       [file join $design_root build mrt]
 set report_dir      [file join $build_dir reports]
 set platform_dir    [file join $design_root build platform asap7]
 set thread_count    8
+if {[info exists ::env(MRT_THREADS)] && $::env(MRT_THREADS) ne {}} {
+  set thread_count $::env(MRT_THREADS)
+}
 
 if {[info exists ::env(MRT_BUILD_DIR)] && $::env(MRT_BUILD_DIR) ne {}} {
   set build_dir  [file normalize $::env(MRT_BUILD_DIR)]
