@@ -34,7 +34,7 @@ else
 fi
 
 # ---------------------------------------------------------------- floorplan and scan targets
-if openroad -python -exit -no_splash scripts/check_floorplan.py -- --odb build/mrt/3_place.odb; then
+if openroad -python -exit -no_splash scripts/check_floorplan.py -- --odb build/mrt/3_place.odb --start-odb build/mrt/2_floorplan.odb; then
   pass "floorplan and scan targets of the placed database"
 else
   fail "floorplan and scan targets of the placed database"

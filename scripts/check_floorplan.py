@@ -16,6 +16,7 @@ source = parser.add_mutually_exclusive_group(required=True)
 source.add_argument("--odb")
 source.add_argument("--def", dest="def_file")
 parser.add_argument("--lef", nargs="+", default=[], help="technology first, with --def")
+parser.add_argument("--start-odb", help="floorplan database for the starting utilization")
 parser.add_argument("--utilization", type=float, default=52.0)
 parser.add_argument("--utilization-tolerance", type=float, default=3.0)
 parser.add_argument("--aspect", type=float, default=1.5)
@@ -126,10 +127,32 @@ check(abs(aspect - args.aspect) <= args.aspect_tolerance,
       f"die {die.dx() / micron:.1f} x {die.dy() / micron:.1f} um, aspect {aspect:.2f}:1 "
       f"(target {args.aspect} +/- {args.aspect_tolerance})")
 
-area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells + macros)
-utilization = 100.0 * area / core.area()
+
+
+def utilization_of(target):
+    insts = [inst for inst in target.getInsts()
+             if inst.getMaster().getType() not in physical
+             and not inst.getMaster().getName().startswith(("TAPCELL", "FILLER", "DECAP"))]
+    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts)
+    return 100.0 * area / target.getCoreArea().area()
+
+
+# The target is the starting utilization, after the scan flops are swapped in
+# and before placement adds its buffers, so it is read from the floorplan.
+utilization = utilization_of(block)
+if args.start_odb:
+    print(f"note  utilization {utilization:.1f}% of the core in {inputs[-1]}")
+    start_database = odb.dbDatabase.create()
+    if not os.path.isfile(args.start_odb):
+        check(False, f"floorplan database {args.start_odb} exists")
+        finish()
+    odb.read_db(start_database, args.start_odb)
+    start_block = start_database.getChip().getBlock()
+    check(start_block.getCoreArea().area() == core.area(),
+          f"{args.start_odb} has the same core as {inputs[-1]}")
+    utilization = utilization_of(start_block)
 check(abs(utilization - args.utilization) <= args.utilization_tolerance,
-      f"utilization {utilization:.1f}% of the core, cells and macros "
+      f"starting utilization {utilization:.1f}% of the core, cells and macros "
       f"(target {args.utilization} +/- {args.utilization_tolerance})")
 
 # ---------------------------------------------------------------------------

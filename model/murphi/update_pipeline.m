@@ -99,6 +99,7 @@ type
     fresh       : boolean;
     forwarded   : boolean;
     window_set  : boolean;
+    refused     : boolean;
     outcome     : Outcome;
     request     : Request;
     req_entry   : EntryRef;
@@ -272,7 +273,10 @@ begin
   endwhile;
 end;
 
-function golden_apply(op: Op): Event;
+-- refused: the table was full in U while W emptied an entry. That entry is
+-- free only from the next cycle, so the pipeline NACKs where the sequential
+-- model, which sees the free first, would allocate.
+function golden_apply(op: Op; refused: boolean): Event;
 var
   ev : Event;
   c  : Context;
@@ -311,7 +315,7 @@ begin
                  golden_received[op.transfer][i] & block_of(i) = block_of(s)
                  & i >= c.base + WINDOW
                endexists
-            & golden_entries_used() >= ENTRIES then
+            & (golden_entries_used() >= ENTRIES | refused) then
         ev.outcome := NACK;
       else
         ev.outcome := ACCEPTED;
@@ -536,7 +540,7 @@ begin
     w_event.generation := w_ctx.generation;
 
     -- compare with the sequential model
-    w_golden := golden_apply(w_stage.op);
+    w_golden := golden_apply(w_stage.op, w_stage.refused);
     assert w_event.outcome = w_golden.outcome "event outcome differs";
 
     -- An op right behind another of its transfer does not see the bits that
@@ -589,6 +593,7 @@ begin
     endif;
 
     next_w.fresh := false;
+    next_w.refused := false;
     next_w.request := NO_REQUEST;
     undefine next_w.req_entry;
     undefine next_w.req_block;
@@ -682,10 +687,10 @@ begin
             set_map[entry_found][sl] := true;
           endif;
         else
-          -- an entry that W empties this cycle is free, as for the lookup
+          -- an entry that W empties in this cycle is free from the next one
           free := -1;
           for e: Entry do
-            if free < 0 & (!overflow[e].valid | emptied_now(e, clear_map, clear_all)) then
+            if free < 0 & !overflow[e].valid then
               free := e;
             endif;
           endfor;
@@ -697,6 +702,9 @@ begin
             set_map[free][sl] := true;
           else
             next_w.outcome := NACK;
+            next_w.refused := exists e: Entry do
+                                emptied_now(e, clear_map, clear_all)
+                              endexists;
           endif;
         endif;
         if next_w.request != NO_REQUEST then
@@ -853,8 +861,7 @@ begin
     endif;
   endfor;
   if alloc >= 0 then
-    assert !overflow[alloc].valid | emptied_now(alloc, clear_map, clear_all)
-      "allocation of a busy entry";
+    assert !overflow[alloc].valid "allocation of a busy entry";
     overflow[alloc].valid := true;
     overflow[alloc].transfer := u_stage.op.transfer;
     overflow[alloc].block := alloc_block;
