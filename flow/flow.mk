@@ -87,4 +87,4 @@ $(MRT_BUILD)/3_place.odb: $(MRT_STAMPS)/place.sum
 
 # ---------------------------------------------------------------- picture
 $(MRT_BUILD)/layout.png: $(MRT_BUILD)/3_place.odb scripts/layout_picture.py
-	$(PYTHON_EXE) scripts/layout_picture.py $(MRT_BUILD)/3_place.def $@ --platform $(MRT_PLATFORM)
+	$(OPENROAD) -python -exit -no_splash scripts/layout_picture.py -- $< $@

@@ -1,151 +1,178 @@
-#!/usr/bin/env python3
 # ============================================================================
-# layout_picture.py : PNG picture of a placed DEF
+# layout_picture.py : PNG of a placed mrt, cells coloured by unit
 # ============================================================================
 
+# Run with: openroad -python -exit scripts/layout_picture.py -- ODB PNG [--width N]
+
 import argparse
-import glob
-import os
 import struct
 import sys
 import zlib
 
-import klayout.db as db
+import odb
 
-COLORS = {
-    "background": (255, 255, 255),
-    "core": (236, 236, 236),
-    "logic": (120, 160, 220),
-    "flop": (30, 70, 160),
-    "buffer": (90, 180, 110),
-    "physical": (200, 200, 200),
-    "macro": (110, 110, 110),
-    "macro_pins": (220, 60, 40),
-    "port": (220, 60, 40),
-}
+# ---------------------------------------------------------------- colours
+UNITS = [
+    ("tracker.update[0]", (66, 133, 244)),
+    ("tracker.update[1]", (52, 168, 83)),
+    ("tracker.update[2]", (251, 140, 0)),
+    ("tracker.update[3]", (171, 71, 188)),
+    ("tracker.overflow_table", (229, 57, 53)),
+    ("tracker.dispatch", (0, 172, 193)),
+    ("tracker", (120, 144, 156)),
+    ("ack_merge", (255, 202, 40)),
+    ("sprayer", (141, 110, 99)),
+    ("regs", (124, 179, 66)),
+    ("apb_bridge", (233, 30, 99)),
+]
+OTHER = (176, 190, 197)
+BACKGROUND = (255, 255, 255)
+CORE = (238, 238, 238)
+MACRO = (97, 97, 97)
+MACRO_PINS = (0, 0, 0)
+PORT = (0, 0, 0)
 
+parser = argparse.ArgumentParser()
+parser.add_argument("odb_file")
+parser.add_argument("png_file")
+parser.add_argument("--width", type=int, default=1200)
+argv = sys.argv[1:]
+if "--" in argv:
+    argv = argv[argv.index("--") + 1:]
+args = parser.parse_args(argv)
 
-def read_layout(def_file, platform):
-    # The reader resolves LEF paths from the DEF's folder, so they go in absolute.
-    lef_dir = os.path.abspath(os.path.join(platform, "lef"))
-    lefs = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")]
-    lefs += sorted(glob.glob(os.path.join(lef_dir, "asap7sc7p5t_28_*_1x_*.lef")))
-    lefs += [os.path.join(lef_dir, name + ".lef") for name in ("fakeram7_128x64", "fakeram7_256x32")]
-    for path in [def_file] + lefs:
-        if not os.path.isfile(path):
-            sys.exit(f"error: {path} is missing")
-    config = db.LEFDEFReaderConfiguration()
-    config.lef_files = lefs
-    config.produce_cell_outlines = True
-    config.produce_routing = False
-    config.produce_via_geometry = False
-    options = db.LoadLayoutOptions()
-    options.lefdef_config = config
-    layout = db.Layout()
-    layout.read(def_file, options)
-    return layout, macro_sizes(lefs)
+database = odb.dbDatabase.create()
+odb.read_db(database, args.odb_file)
+chip = database.getChip()
+if chip is None:
+    sys.exit(f"error: {args.odb_file} holds no block")
+block = chip.getBlock()
+die = block.getDieArea()
+core = block.getCoreArea()
+if die.dx() <= 0:
+    sys.exit("error: empty die")
 
-
-def macro_sizes(lefs):
-    sizes = {}
-    for path in lefs:
-        name = None
-        with open(path) as stream:
-            for line in stream:
-                words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
-                    name = words[1]
-                elif len(words) >= 4 and words[0] == "SIZE" and name:
-                    sizes[name] = (float(words[1]), float(words[3]))
-    return sizes
-
-
-def kind_of(name):
-    if name.startswith("fakeram"):
-        return "macro"
-    if name.startswith(("TAPCELL", "FILLER", "DECAP", "TIE")):
-        return "physical"
-    if name.startswith(("SDFH", "DFF", "ICG")):
-        return "flop"
-    if name.startswith(("BUF", "HB")):
-        return "buffer"
-    return "logic"
+scale = (args.width - 1) / die.dx()
+width = args.width
+height = int(die.dy() * scale) + 1
+pixels = bytearray(BACKGROUND * (width * height))
 
 
-def write_png(path, width, height, pixels):
-    rows = b"".join(b"\x00" + bytes(pixels[y * width * 3:(y + 1) * width * 3]) for y in range(height))
-
-    def chunk(tag, data):
-        body = tag + data
-        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
-
-    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
-    with open(path, "wb") as stream:
-        stream.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header)
-                     + chunk(b"IDAT", zlib.compress(rows, 6)) + chunk(b"IEND", b""))
-
-
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("def_file")
-    parser.add_argument("png_file")
-    parser.add_argument("--platform", default="build/platform/asap7")
-    parser.add_argument("--width", type=int, default=1200)
-    args = parser.parse_args()
-
-    layout, sizes = read_layout(args.def_file, args.platform)
-    top = layout.top_cell()
-    die = top.dbbox()
-    if die.width() <= 0:
-        sys.exit("error: empty layout")
-    scale = (args.width - 1) / die.width()
-    width = args.width
-    height = int(die.height() * scale) + 1
-    pixels = bytearray(COLORS["background"] * (width * height))
-
-    def paint(box, color, frame=None):
-        x0 = max(0, int((box.left - die.left) * scale))
-        x1 = min(width - 1, int((box.right - die.left) * scale))
-        y0 = max(0, int((die.top - box.top) * scale))
-        y1 = min(height - 1, int((die.top - box.bottom) * scale))
-        for y in range(y0, y1 + 1):
-            for x in range(x0, x1 + 1):
-                edge = frame and (x in (x0, x1) or y in (y0, y1))
-                offset = (y * width + x) * 3
-                pixels[offset:offset + 3] = bytes(frame if edge else color)
-
-    # ---------------------------------------------------------------- cells
-    macros = []
-    for inst in top.each_inst():
-        if inst.cell.name not in sizes:
-            continue
-        kind = kind_of(inst.cell.name)
-        box = inst.dcplx_trans * db.DBox(0, 0, *sizes[inst.cell.name])
-        if kind == "macro":
-            macros.append((inst, box))
+def paint(box, color, frame=None):
+    x0 = max(0, int((box.xMin() - die.xMin()) * scale))
+    x1 = min(width - 1, int((box.xMax() - die.xMin()) * scale))
+    y0 = max(0, int((die.yMax() - box.yMax()) * scale))
+    y1 = min(height - 1, int((die.yMax() - box.yMin()) * scale))
+    for y in range(y0, y1 + 1):
+        row = (y * width) * 3
+        if frame is None or y in (y0, y1):
+            fill = bytes((frame if frame and y in (y0, y1) else color)) * (x1 - x0 + 1)
+            pixels[row + x0 * 3:row + (x1 + 1) * 3] = fill
         else:
-            paint(box, COLORS[kind])
-    for inst, box in macros:
-        paint(box, COLORS["macro"], COLORS["background"])
-
-    # ---------------------------------------------------------------- pin edges
-    # Macro pins sit on one edge, which is marked to show the orientation.
-    for inst, box in macros:
-        pin_point = inst.dcplx_trans * db.DPoint(0, sizes[inst.cell.name][1] / 2)
-        pins_east = pin_point.x > box.center().x
-        edge = box.right - 0.5 if pins_east else box.left
-        paint(db.DBox(edge, box.bottom, edge + 0.5, box.top), COLORS["macro_pins"])
-
-    pin_layers = [index for index in layout.layer_indexes()
-                  if layout.get_info(index).name in ("M4.PIN", "M5.PIN")]
-    for index in pin_layers:
-        for shape in top.shapes(index).each():
-            box = shape.dbbox().enlarged(0.6, 0.6)
-            paint(box, COLORS["port"])
-
-    write_png(args.png_file, width, height, pixels)
-    print(f"wrote {args.png_file} ({width} x {height})")
+            pixels[row + x0 * 3:row + (x1 + 1) * 3] = bytes(color) * (x1 - x0 + 1)
+            pixels[row + x0 * 3:row + x0 * 3 + 3] = bytes(frame)
+            pixels[row + x1 * 3:row + x1 * 3 + 3] = bytes(frame)
 
 
-if __name__ == "__main__":
-    main()
+def unit_colour(name):
+    name = name.replace("\\", "")
+    for prefix, colour in UNITS:
+        if name.startswith(prefix + ".") or name.startswith(prefix + "["):
+            return colour
+    return OTHER
+
+
+# ---------------------------------------------------------------- units
+# Flat synthesis keeps hierarchical names on flops only. Every other cell
+# takes the unit of the nearest named cell along its nets, searched
+# breadth-first from the flops.
+macros = []
+cells = []
+unit = {}
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if master.isBlock():
+        macros.append(inst)
+    elif not master.getName().startswith(("TAPCELL", "FILLER", "DECAP")):
+        cells.append(inst)
+        colour = unit_colour(inst.getName())
+        if colour is not OTHER:
+            unit[inst.getId()] = colour
+
+frontier = [inst for inst in cells if inst.getId() in unit]
+while frontier:
+    following = []
+    for inst in frontier:
+        colour = unit[inst.getId()]
+        for iterm in inst.getITerms():
+            if iterm.getMTerm().getName() in ("SI", "SE"):
+                continue
+            net = iterm.getNet()
+            if net is None or net.getSigType() in ("POWER", "GROUND", "CLOCK") or net.getITermCount() > 40:
+                continue
+            for other in net.getITerms():
+                if other.getMTerm().getName() in ("SI", "SE"):
+                    continue
+                neighbour = other.getInst()
+                if neighbour.getId() not in unit and not neighbour.getMaster().isBlock():
+                    unit[neighbour.getId()] = colour
+                    following.append(neighbour)
+    frontier = following
+
+# ---------------------------------------------------------------- cells
+paint(core, CORE)
+counts = {}
+for inst in cells:
+    colour = unit.get(inst.getId(), OTHER)
+    counts[colour] = counts.get(colour, 0) + 1
+    paint(inst.getBBox(), colour)
+
+# ---------------------------------------------------------------- macros
+# The pin edge of each macro is drawn black, so its orientation shows.
+for inst in macros:
+    box = inst.getBBox()
+    paint(box, MACRO, BACKGROUND)
+    # fakeram pins lie on the west edge of the master.
+    east = inst.getOrient() in ("MY", "R180")
+    edge = int(0.5 * block.getDbUnitsPerMicron())
+    if east:
+        paint(odb.Rect(box.xMax() - edge, box.yMin(), box.xMax(), box.yMax()), MACRO_PINS)
+    else:
+        paint(odb.Rect(box.xMin(), box.yMin(), box.xMin() + edge, box.yMax()), MACRO_PINS)
+
+# ---------------------------------------------------------------- ports
+for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    for bpin in bterm.getBPins():
+        box = bpin.getBBox()
+        grow = int(0.8 * block.getDbUnitsPerMicron())
+        paint(odb.Rect(box.xMin() - grow, box.yMin() - grow, box.xMax() + grow, box.yMax() + grow), PORT)
+
+# ---------------------------------------------------------------- legend
+swatch = max(8, height // 60)
+x = 4
+for prefix, colour in UNITS + [("other", OTHER)]:
+    if colour not in counts and prefix != "other":
+        continue
+    for y in range(height - swatch - 4, height - 4):
+        pixels[(y * width + x) * 3:(y * width + x + swatch) * 3] = bytes(colour) * swatch
+    x += swatch + 4
+
+
+# ---------------------------------------------------------------- write
+def chunk(tag, data):
+    body = tag + data
+    return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+
+rows = b"".join(b"\x00" + bytes(pixels[y * width * 3:(y + 1) * width * 3]) for y in range(height))
+header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
+with open(args.png_file, "wb") as stream:
+    stream.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header)
+                 + chunk(b"IDAT", zlib.compress(rows, 6)) + chunk(b"IEND", b""))
+print(f"wrote {args.png_file} ({width} x {height})")
+for prefix, colour in UNITS:
+    if colour in counts:
+        print(f"{prefix:24s} {counts[colour]:7d} cells")
+print(f"{'other':24s} {counts.get(OTHER, 0):7d} cells")

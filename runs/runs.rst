@@ -1,0 +1,28 @@
+..
+   ==========================================================================
+   runs.rst : table of the implementation runs of mrt
+   ==========================================================================
+
+=============
+Run table
+=============
+
+Each run of the flow that decided something is listed in the following table,
+failed runs included. Timing is the functional mode at SS with scan flops,
+clock gates, 5% OCV and 28 ps uncertainty, on placement parasitics and ideal
+clocks. Hold is the worst hold slack of the same run. Overflow and DRC count
+apply from global routing on, and no run has reached it yet. Area is standard
+cells and macros over the core. A run is named by the stage it reached and a
+sequence number, and its record is the ``.rst`` file of that name.
+
+===== ========================= =========== ========= =========== ======== ======== === ============= =================
+Run   Commit                    Stage       WNS (ps)  TNS (ns)    Hold(ps) Overflow DRC Area (util.)  Record
+===== ========================= =========== ========= =========== ======== ======== === ============= =================
+S1    ab6d7ec, 4, 6, 8 pipes    synthesis   .         .           .        .        .   86.8k, 109.3k, synth_pipes.rst
+                                                                                        133.4k cells
+P1    ab6d7ec                   placement   -274.5    -522.9      +1.3     .        .   59.6%         place_p1.rst
+P2    ab6d7ec, sprayer region   placement   -281.7    -559.4      .        .        .   59.4%         place_p2.rst
+      not read by the placer
+P3    ab6d7ec, sprayer region   legalizing  -382.8    -825.3      .        .        .   .             place_p2.rst
+      with its group            failed
+===== ========================= =========== ========= =========== ======== ======== === ============= =================
