@@ -15,9 +15,24 @@ command -v rumur >/dev/null 2>&1 || { echo "FAIL rumur not found (apt package ru
 command -v cc >/dev/null 2>&1 || { echo "FAIL cc not found"; exit 1; }
 mkdir -p "$out" || exit 1
 
-for name in tracker_messages update_pipeline; do
-  source="$root/model/murphi/$name.m"
+# With two entries the table is never full while W empties an entry, so the
+# update pipeline is also checked with one entry to reach that cycle.
+for name in tracker_messages update_pipeline update_pipeline_one_entry; do
   log="$out/$name.log"
+  case "$name" in
+    update_pipeline_one_entry)
+      source="$out/$name.m"
+      sed 's/^  ENTRIES  : 2;$/  ENTRIES  : 1;/' "$root/model/murphi/update_pipeline.m" > "$source"
+      if ! grep -q '^  ENTRIES  : 1;$' "$source"; then
+        echo "FAIL $name: ENTRIES not found in update_pipeline.m"
+        status=1
+        continue
+      fi
+      ;;
+    *)
+      source="$root/model/murphi/$name.m"
+      ;;
+  esac
   if [ ! -f "$source" ]; then
     echo "FAIL $name: $source missing"
     status=1

@@ -931,6 +931,11 @@ module mrt_tb;
       fail($sformatf("%s: transfer %0d cumulative %0d, expected %0d", label, t, tracker.base[t], value));
   endtask
 
+  task automatic expect_cumulative(int t, int values[$], string label);
+    if (cum_log[t] != values)
+      fail($sformatf("%s: transfer %0d cumulative sequence %p, expected %p", label, t, cum_log[t], values));
+  endtask
+
   task automatic expect_outcome(int t, outcome_t value, string label);
     if (last_outcome[t] != value)
       fail($sformatf("%s: transfer %0d outcome %s, expected %s", label, t, last_outcome[t].name(), value.name()));
@@ -1286,7 +1291,7 @@ module mrt_tb;
   endtask
 
   // ==========================================================================
-  // back_to_back : one transfer in successive cycles (C3, R9)
+  // back_to_back : one transfer in successive cycles (C3, R9, F1, F4)
   // ==========================================================================
 
   task automatic test_back_to_back();
@@ -1295,6 +1300,7 @@ module mrt_tb;
     int picked;
     int first;
     int s;
+    int neighbour;
     settle();
 
     // C3: window full behind the base, then the base and the next fragment
@@ -1312,6 +1318,76 @@ module mrt_tb;
       if (cum_log[t].size() != 2 || cum_log[t][0] != base_values[i] + 64 || cum_log[t][1] != base_values[i] + 65)
         fail($sformatf("C3: transfer %0d cumulative sequence %p, expected %0d then %0d", t, cum_log[t],
                        base_values[i] + 64, base_values[i] + 65));
+    end
+
+    // F1: a far fragment lands 66 past the new base and is recorded
+    t = 234;
+    fill(t, 1, 63, 0);
+    settle();
+    cum_log[t].delete();
+    send(t, 0, 0);
+    send(t, 130, 0);
+    settle();
+    expect_outcome(t, ACCEPT_OVERFLOW, "F1 far fragment after a move of 64");
+    expect_cumulative(t, '{64, 64}, "F1 far fragment after a move of 64");
+    fill(t, 64, 129, 0);
+    settle();
+    expect_base(t, 131, "F1 far fragment kept");
+
+    // F1: without a move over its position the far fragment is NACKed
+    t = 242;
+    fill(t, 2, 63, 0);
+    settle();
+    send(t, 0, 0);
+    send(t, 130, 0);
+    settle();
+    expect_outcome(t, NACKED, "F1 far fragment after a move of 1");
+    expect_base(t, 1, "F1 far fragment after a move of 1");
+
+    // F1: a next-block fragment on a consumed position is now in the window
+    t = 250;
+    fill(t, 1, 63, 0);
+    settle();
+    cum_log[t].delete();
+    send(t, 0, 0);
+    send(t, 64, 0);
+    settle();
+    expect_outcome(t, ACCEPT_WINDOW, "F1 next block after a move of 64");
+    expect_cumulative(t, '{64, 65}, "F1 next block after a move of 64");
+
+    // F1: 128 past the new base stays beyond the reach
+    t = 258;
+    fill(t, 1, 63, 0);
+    settle();
+    send(t, 0, 0);
+    send(t, 192, 0);
+    settle();
+    expect_outcome(t, NACKED, "F1 beyond after a move of 64");
+    expect_base(t, 64, "F1 beyond after a move of 64");
+
+    // F4: bits carried from one W reach only the next W of the same
+    // transfer, first with a row of the same bank behind, then with the
+    // bank that shares the pipeline at four pipelines
+    for (int i = 0; i < 2; i++) begin
+      t = 323 + 16 * i;
+      neighbour = i == 0 ? 331 : 327;
+      fill(t, 1, 63, 0);
+      send(t, 70, 0);
+      send_one(neighbour, 0, 0);
+      settle();
+      cum_log[t].delete();
+      cum_log[neighbour].delete();
+      send(t, 0, 0);
+      send(neighbour, 1, 0);
+      send(t, 65, 0);
+      settle();
+      expect_cumulative(t, '{64, 64}, "F4 transfer with carried bits");
+      expect_cumulative(neighbour, '{2}, "F4 neighbour");
+      if (last_event[neighbour].sack != 0)
+        fail($sformatf("F4: neighbour %0d sack %016h, expected 0", neighbour, last_event[neighbour].sack));
+      fill(t, 64, 69, 0);
+      settle();
+      expect_base(t, 71, "F4 carried bits kept");
     end
 
     // in order, then reversed, in successive cycles
@@ -1375,7 +1451,7 @@ module mrt_tb;
   endtask
 
   // ==========================================================================
-  // overflow : allocation (R1), merge count (R2), full table, merge, C1, C4
+  // overflow : allocation (R1), merge count (R2), full table, merge, C1, C4, F2, F3
   // ==========================================================================
 
   task automatic test_overflow();
@@ -1385,6 +1461,10 @@ module mrt_tb;
     bit [31:0] data;
     int        filler [7];
     int        filler_banks [7] = '{0, 2, 4, 5, 6, 7, 2};
+    int        merges_before;
+    int        gap;
+    int        waiting;
+    int        late;
     settle();
 
     // R1: three back-to-back fragments of one new block take one entry
@@ -1474,17 +1554,23 @@ module mrt_tb;
     expect_base(t, 138, "two blocks");
     check_status("two blocks moved");
 
-    // C1: overflow bits of the block that the window reaches
+    // C1 and F2: overflow bits of the block that the window reaches, and
+    // two arrivals behind the move that do not see the moved bits
     t = 70;
     fill(t, 1, 63, 0);
     send(t, 64, 0);
     send(t, 70, 0);
     settle();
+    cum_log[t].delete();
+    merges_before = merges_of[t];
     send(t, 0, 0);
     send(t, 65, 0);
     send(t, 66, 0);
     settle();
     expect_base(t, 67, "C1 after the merge");
+    expect_cumulative(t, '{64, 64, 64, 67}, "F2 lag behind the moved bits");
+    if (merges_of[t] - merges_before != 1)
+      fail($sformatf("F2: %0d merge events for transfer 70, expected 1", merges_of[t] - merges_before));
     if (!tracker.has(t, 70)) fail("C1: fragment 70 lost");
     fill(t, 67, 69, 0);
     settle();
@@ -1537,11 +1623,99 @@ module mrt_tb;
       settle();
       check_status("C4 cleared");
     end
+
+    // F2: a held fragment sent right behind the move is a duplicate
+    t = 72;
+    fill(t, 1, 63, 0);
+    send(t, 64, 0);
+    send(t, 70, 0);
+    settle();
+    cum_log[t].delete();
+    send(t, 0, 0);
+    send(t, 64, 0);
+    settle();
+    expect_outcome(t, DUPLICATE, "F2 held fragment in the next cycle");
+    expect_cumulative(t, '{64, 64, 65}, "F2 held fragment in the next cycle");
+
+    // F2: the same two cycles behind, where M takes the written window
+    t = 73;
+    fill(t, 1, 63, 0);
+    send(t, 70, 0);
+    settle();
+    cum_log[t].delete();
+    send(t, 0, 0);
+    send(t, 65, 0);
+    send(t, 70, 0);
+    settle();
+    expect_outcome(t, DUPLICATE, "F2 moved fragment two cycles behind");
+    expect_cumulative(t, '{64, 64, 64}, "F2 moved fragment two cycles behind");
+    fill(t, 64, 69, 0);
+    settle();
+    expect_base(t, 71, "F2 moved fragment kept");
+
+    // F3 and C4: ta:10 empties the entry of fragment 80 in W while seven
+    // other transfers hold the rest of the table. The waiting fragment sits
+    // in its bank queue behind three others, so that it reaches U in the
+    // cycle of ta:10's W (F3) or together with ta:90 (C4).
+    gap = 2 + 8 * 99;
+    send_one(gap, 0, 0);
+    for (int variant = 0; variant < 3; variant++) begin
+      ta      = 1 + 8 * (50 + variant);
+      waiting = variant == 2 ? 8 * (130 + variant) : 3 + 8 * (130 + variant);
+      late    = 8 * 140;
+      for (int k = 0; k < 7; k++) filler[k] = filler_banks[k] + 8 * (100 + 8 * variant + k);
+      fill(ta, 0, 9, 0);
+      settle();
+      send_one(ta, 80, 0);
+      fill(ta, 11, 19, 0);
+      for (int k = 0; k < 7; k++) send_one(filler[k], 100, 0);
+      settle();
+      if (tracker.entries_in_use != 8) fail($sformatf("F3/C4 variant %0d: table not full", variant));
+
+      fill(waiting, 1, 3, 0);
+      send(waiting, 100, 0);
+      if (variant == 0) begin
+        send(gap, 0, 0);
+        send(ta, 10, 0);
+        send(gap, 0, 0);
+        send(late, 100, 0);
+      end else begin
+        send(ta, 10, 0);
+        send(gap, 0, 0);
+        send(ta, 90, 0);
+      end
+      settle();
+      expect_base(ta, 20, "F3/C4 release");
+      case (variant)
+        0: begin
+          expect_outcome(waiting, NACKED, "F3 allocation in the cycle of the free");
+          expect_outcome(late, ACCEPT_OVERFLOW, "F3 allocation in the next cycle");
+        end
+        1: begin
+          expect_outcome(ta, ACCEPT_OVERFLOW, "C4 lower pipeline takes the freed entry");
+          expect_outcome(waiting, NACKED, "C4 higher pipeline finds the table full");
+        end
+        default: begin
+          expect_outcome(waiting, ACCEPT_OVERFLOW, "C4 lower pipeline takes the freed entry");
+          expect_outcome(ta, NACKED, "C4 higher pipeline finds the table full");
+        end
+      endcase
+      check_status("F3/C4");
+      probe_all();
+
+      fill(ta, 20, 130, 0);
+      fill(waiting, 0, 63, 0);
+      if (variant == 0) fill(late, 0, 63, 0);
+      for (int k = 0; k < 7; k++) fill(filler[k], 0, 63, 0);
+      settle();
+      expect_base(ta, 131, "F3/C4 fragments kept");
+      check_status("F3/C4 cleared");
+    end
     check_counters("overflow");
   endtask
 
   // ==========================================================================
-  // completion : completion, late duplicates, reuse (R3), stale (C2)
+  // completion : completion, late duplicates, reuse (R3), stale (C2), lifetime (F0)
   // ==========================================================================
 
   // every rule in one bank and row, so that no pipeline goes untested
@@ -1630,6 +1804,59 @@ module mrt_tb;
     if (!tracker.is_complete(t) || tracker.base[t] != 3) fail("C2: generation 1 did not complete at 3");
     send_one(t, 1, 0);
     expect_outcome(t, ACCEPT_WINDOW, "previous generation reopens a complete transfer");
+
+    // C2: a transfer opened by fragment 5 of generation 0 is at base 0 and
+    // count 0 like an idle one, alone and with the late fragment right behind
+    t = 16;
+    send_one(t, 5, 0);
+    send_one(t, 3, 1);
+    expect_outcome(t, STALE, "C2 generation 1 at an open base 0");
+    t = 17;
+    send(t, 5, 0);
+    send(t, 3, 1);
+    settle();
+    expect_outcome(t, STALE, "C2 generation 1 right behind the opening");
+    for (int u = 16; u < 18; u++) begin
+      fill(u, 0, 4, 0);
+      settle();
+      expect_base(u, 6, "C2 fragment 5 kept");
+      if (tracker.generation[u] != 0) fail($sformatf("C2: transfer %0d changed generation", u));
+    end
+
+    // C2: the same after reuse, generation 0 reopened by fragment 5
+    t = 18;
+    send_one(t, 0, 1);
+    send_one(t, 1, 1, 1);
+    send_one(t, 5, 0);
+    expect_outcome(t, ACCEPT_WINDOW, "C2 reuse by fragment 5");
+    send_one(t, 0, 1);
+    expect_outcome(t, STALE, "C2 generation 1 after reuse at base 0");
+    send(t, 2, 0);
+    send(t, 1, 1);
+    settle();
+    expect_outcome(t, STALE, "C2 generation 1 behind an arrival at base 0");
+    fill(t, 0, 4, 0);
+    settle();
+    expect_base(t, 6, "C2 reused transfer");
+
+    // F0: a copy that outlives the next use reopens the number, and the use
+    // after that loses the fragment as a duplicate
+    t = 19;
+    send_one(t, 0, 0);
+    send_one(t, 1, 0, 1);
+    send_one(t, 0, 1);
+    send_one(t, 1, 1, 1);
+    if (!tracker.is_complete(t) || tracker.generation[t] != 1) fail("F0: generation 1 not complete");
+    send_one(t, 1, 0);
+    expect_outcome(t, ACCEPT_WINDOW, "F0 late copy reopens");
+    if (last_event[t].generation != 0 || last_event[t].cumulative != 0 || last_event[t].sack != 64'h2)
+      fail($sformatf("F0: late copy left %s", ack_text(last_event[t])));
+    send_one(t, 0, 0);
+    expect_base(t, 2, "F0 next use");
+    send_one(t, 1, 0);
+    expect_outcome(t, DUPLICATE, "F0 next use loses fragment 1");
+    send_one(t, 2, 0, 1);
+    if (!tracker.is_complete(t) || tracker.base[t] != 3) fail("F0: next use did not complete at 3");
 
     // count and out of range
     t = 9;

@@ -17,6 +17,9 @@
 -- from the forwarded context), and a second pipeline allocating in the same
 -- cycle. Drain is shown by the progress of merge chains, not by a liveness
 -- search, which takes hours at this size.
+--
+-- With two entries the table is never full while W empties an entry, so
+-- run_models.sh also checks this model with ENTRIES at 1.
 
 -- ----------------------------------------------------------------------------
 -- Sizes
