@@ -25,4 +25,6 @@ P2    ab6d7ec, sprayer region   placement   -281.7    -559.4      .        .    
       not read by the placer
 P3    ab6d7ec, sprayer region   legalizing  -382.8    -825.3      .        .        .   .             place_p2.rst
       with its group            failed
+P4    ab6d7ec flow with SLVT  placement   -168.7    -206.1      +1.4     .        .   59.9%         place_p4.rst
+      swap and scan_en repair
 ===== ========================= =========== ========= =========== ======== ======== === ============= =================

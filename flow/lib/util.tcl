@@ -241,3 +241,52 @@ proc design_area_report {stage} {
   close $channel
   puts [exec cat [stage_report ${stage}_area.rpt]]
 }
+
+# ---------------------------------------------------------------- threshold swap
+# Cells on failing paths move from LVT to the SLVT cell of the same footprint,
+# pass by pass, while SLVT stays below the given share of all cells. The
+# repair's own swap takes only a few cells, since it prefers sizing.
+proc swap_failing_to_slvt {passes share} {
+  set db    [ord::get_db]
+  set block [ord::get_db_block]
+  set total 0
+  set fast_count 0
+  foreach inst [$block getInsts] {
+    incr total
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+      incr fast_count
+    }
+  }
+  set limit [expr {int($share * $total)}]
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set swapped 0
+    set seen [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 50000 \
+                        -endpoint_path_count 1 -slack_max 0] {
+      foreach pin [[$path_end path] pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL" || [dict exists $seen [$inst getId]]} {
+          continue
+        }
+        dict set seen [$inst getId] 1
+        set name [[$inst getMaster] getName]
+        if {![string match *_ASAP7_75t_L $name] || [string match ICG* $name] || [string match DFFASR* $name]} {
+          continue
+        }
+        set fast [$db findMaster [string range $name 0 end-1]SL]
+        if {$fast eq "NULL" || $fast_count >= $limit} {
+          continue
+        }
+        $inst swapMaster $fast
+        incr swapped
+        incr fast_count
+      }
+    }
+    estimate_parasitics -placement
+    puts [format "threshold swap pass %d: %d cells, SLVT %d of %d, worst slack %s" \
+      $pass $swapped $fast_count $total [sta::format_time [sta::worst_slack_cmd max] 1]]
+    if {$swapped == 0} {
+      break
+    }
+  }
+}

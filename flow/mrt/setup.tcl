@@ -86,5 +86,7 @@ set pin_layer_y        M5
 
 # ---------------------------------------------------------------- placement
 set place_density      0.62
+set slvt_passes        6
+set slvt_share         0.30
 set scan_chain_count   8
 set scan_pclk_chain    7

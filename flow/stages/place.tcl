@@ -35,11 +35,18 @@ check_constraints 3_place
 
 # ---------------------------------------------------------------- repair
 log_step "repair"
+# In func, scan_en is held at 0, and the repair passes over a constant net,
+# so its 11,000 SE pins would keep one unbuffered wire. It is released for
+# the electrical repair and held again before the timing repair.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 log_step "setup repair"
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
+log_step "threshold swap"
+swap_failing_to_slvt $slvt_passes $slvt_share
 
 # ---------------------------------------------------------------- legalize
 log_step "legalize"
