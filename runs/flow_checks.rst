@@ -14,21 +14,20 @@ procedures ``read_constraints``, ``check_constraints``, ``check_macros`` and
 that read the databases of run P1 (commit ab6d7ec) and called the procedure as
 the stages do. The bad inputs were made for the occasion and are not kept.
 
-================================ ================================================ ==========
-Bad input                        Tool lines                                       Exit
-================================ ================================================ ==========
-Functional SDC with the ack      ``[WARNING STA-0366] port 'ack_evnt*' not        1
-output delays on ``ack_evnt*``   found.`` then ``unmatched.sdc: 2 constraint
-                                 warnings``
-Functional SDC without the ack   ``Warning: There are 112 output ports missing    1
-output delays, on the placed     set_output_delay.`` then ``check_setup failed``
-database
-Context macro of bank 0 turned   ``tracker.memory\[0\].context_ram.rows has       1
-to R180 on the floorplan         orientation R180`` and ``... overlaps
-                                 tracker.memory\[4\].context_ram.rows``
-VDD pin of one flop disconnected ``unconnected supply:                            1
-on the floorplan                 ack_merge.ack_stage.out_data\[0\]_reg/VDD``
-================================ ================================================ ==========
+The cases are listed below with the tool's lines. Each run exited with
+status 1.
+
+- A functional SDC with the ack output delays on ``ack_evnt*``:
+  ``[WARNING STA-0366] port 'ack_evnt*' not found.``, then
+  ``unmatched.sdc: 2 constraint warnings``.
+- A functional SDC without the ack output delays, on the placed database:
+  ``Warning: There are 112 output ports missing set_output_delay.``, then
+  ``check_setup failed``.
+- The context macro of bank 0 turned to R180 on the floorplan:
+  ``tracker.memory\[0\].context_ram.rows has orientation R180`` and
+  ``... overlaps tracker.memory\[4\].context_ram.rows``.
+- The VDD pin of one flop disconnected on the floorplan:
+  ``unconnected supply: ack_merge.ack_stage.out_data\[0\]_reg/VDD``.
 
 On the floorplan database the unconstrained-endpoint case also listed the SI
 pins of the flops, which are stitched only at placement. The flow checks the

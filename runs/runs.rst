@@ -18,13 +18,12 @@ sequence number, and its record is the ``.rst`` file of that name.
 ===== ========================= =========== ========= =========== ======== ======== === ============= =================
 Run   Commit                    Stage       WNS (ps)  TNS (ns)    Hold(ps) Overflow DRC Area (util.)  Record
 ===== ========================= =========== ========= =========== ======== ======== === ============= =================
-S1    ab6d7ec, 4, 6, 8 pipes    synthesis   .         .           .        .        .   86.8k, 109.3k, synth_pipes.rst
-                                                                                        133.4k cells
+S1    ab6d7ec, 4 to 8 pipes     synthesis   .         .           .        .        .   86.8k cells   synth_pipes.rst
+                                                                                        at 4 pipes
 P1    ab6d7ec                   placement   -274.5    -522.9      +1.3     .        .   59.6%         place_p1.rst
 P2    ab6d7ec, sprayer region   placement   -281.7    -559.4      .        .        .   59.4%         place_p2.rst
       not read by the placer
 P3    ab6d7ec, sprayer region   legalizing  -382.8    -825.3      .        .        .   .             place_p2.rst
       with its group            failed
-P4    ab6d7ec flow with SLVT  placement   -168.7    -206.1      +1.4     .        .   59.9%         place_p4.rst
-      swap and scan_en repair
+P4    07a8bc3                   placement   -168.7    -206.1      +1.4     .        .   59.9%         place_p4.rst
 ===== ========================= =========== ========= =========== ======== ======== === ============= =================

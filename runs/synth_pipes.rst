@@ -14,13 +14,13 @@ ab6d7ec with ``UPDATE_PIPES`` at 4 (the default) and, from a copy of the RTL
 with the default changed, at 6 and 8. The counts below are the tool's own
 lines from ``reports/synth_count.txt``.
 
-========= =========== =================== ======================
+========= =========== ==================== ======================
 Pipelines Cells       Flops with scan twin Cells per added pipe
-========= =========== =================== ======================
-4         86,809      11,357              .
-6         109,333     14,049              11,262
-8         133,388     16,743              12,028
-========= =========== =================== ======================
+========= =========== ==================== ======================
+4         86,809      11,357               .
+6         109,333     14,049               11,262
+8         133,388     16,743               12,028
+========= =========== ==================== ======================
 
 ``UPDATE_PIPES`` is set to 4, the count nearest the target. Even so the block
 is 74% above it before placement adds buffers (run P1 places 114,568 cells
