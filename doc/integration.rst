@@ -15,9 +15,9 @@ port, delivered as a hard macro. The NIC holds two instances, one per port. Each
 instance has its own clocks, resets, APB port and scan chains, and the two share
 nothing.
 
-The die is about 221.7 x 149.3 um with 464 signal pins and its supply on M9
-straps (specification, sections 9 and 11). The outline is an estimate until RTL
-freeze, and the abstract may change size before then.
+The die is 246.6 x 166.1 um after trial synthesis, with 464 signal pins and its
+supply on M9 straps (specification, sections 9 and 11). The outline is not fixed
+until RTL freeze, and the abstract may change size before then.
 
 2. Clocks
 =========

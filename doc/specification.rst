@@ -38,10 +38,10 @@ APB clock              100 MHz, asynchronous to clk             Requirement
 Open transfers         2,048 in eight banks of 256              Requirement
 Arrival-to-ack latency 7 cycles without contention              Section 3
 Sustained arrival rate At least 531 M fragments/s               Section 13.4
-Update pipelines       UPDATE_PIPES = 8 (4 to 8 allowed)        Section 3
+Update pipelines       UPDATE_PIPES = 4 (4 to 8 allowed)        Section 3, trial synthesis
 SRAM macros            16 fakeram7_128x64 and 8 fakeram7_256x32 Section 4
-Placed instances       About 50,000                             Estimate
-Core                   217.4 x 145.0 um at 52% utilization      Estimate, not frozen (section 9.1)
+Placed instances       About 50,000                             Requirement, not met (9.1)
+Core                   242.2 x 161.7 um at 52% utilization      Trial synthesis, not frozen (9.1)
 SLVT share             At most 35% of cells                     Requirement
 ====================== ======================================== ==================================
 
@@ -137,7 +137,9 @@ ops per cycle and pipeline, above the 0.5 of a bank.
 Pipeline p serves the banks b with b mod ``UPDATE_PIPES`` equal to p. At the
 planned value of 8 each pipeline has one bank. With fewer pipelines (down to 4)
 a pipeline serves two banks and dispatches one op per cycle. The sustained rate
-holds, and only the peak absorption over banks drops.
+holds, and only the peak absorption over banks drops. The block is built with 4
+pipelines, the count nearest the size target after trial synthesis (section
+9.1).
 
 4. Memories
 ===========
@@ -468,33 +470,32 @@ not end on the first stage of a synchronizer.
 9.1 Outline
 -----------
 
-The outline follows from the macro area and a cell-area estimate at 52%
-utilization and 1.5:1. It is not frozen. It is set again from the first synthesis
-with scan flops and is fixed at RTL freeze.
+The outline follows from the macro area and the cell area of the first
+synthesis with scan flops, at 52% utilization and 1.5:1. It is fixed at RTL
+freeze, which has not been declared.
 
 The macros cover 16 x 16.72 x 21.60 + 8 x 8.36 x 42.00 = 5,778.4 + 2,809.0 =
-8,587.4 um2. The cell area is estimated in the following table, with each flop
-counted as an ``SDFHx1`` (0.3645 um2). The pipelines include about 4,600 hold
-buffers, about five for each of the 116 macro input nets of a tile (the two window
-macros share their address, write data and write enable).
+8,587.4 um2. The plan estimated 7,800 um2 of cells for eight pipelines, which
+gave a core of 217.4 x 145.0 um. Trial synthesis (run S1 in ``runs/``) gave the
+cell counts in the following table.
 
-======================================= ====== ===============
-Unit                                    Flops  Cell area (um2)
-======================================= ====== ===============
-Update pipelines (8), with hold buffers 4,800  3,200
-Result FIFOs (8 x 4 x 112 bits)         3,600  1,400
-Dispatch, input stages, queues          1,600  750
-Overflow table                          700    400
-Ack merge                               350    250
-Sprayer                                 2,400  1,000
-APB bridge, registers, counters         800    650
-Clock tree and taps                     .      150
-Total                                   14,250 7,800
-======================================= ====== ===============
+========= ========= ====================
+Pipelines Cells     Flops with scan twin
+========= ========= ====================
+4         86,809    11,357
+6         109,333   14,049
+8         133,388   16,743
+========= ========= ====================
 
-The core is (8,587 + 7,800) / 0.52 = 31,514 um2. At 1.5:1 this is 217.4 x 145.0
-um, or 4,026 sites by 537 rows. A margin of 2.16 um (eight rows) on each side
-holds the pins and their buffers, which gives a die of 221.7 x 149.3 um.
+Each pipeline adds about 11,600 cells, so even 4 pipelines leave the block
+well above the target of about 50,000 placed instances, which is not met. At 4
+pipelines the cells cover 11,749.1 um2 with scan flops. The core is (8,587.4 +
+11,749.1) / 0.52 = 39,108 um2, which at 1.5:1 and rounded to whole sites and
+rows is 242.2 x 161.7 um (52.3% utilization). A margin of 2.16 um (eight rows)
+on each side holds the pins and their buffers, which gives a die of 246.6 x
+166.1 um. The region and tile sizes below were derived from the plan's
+estimate. The flow sets them from the core with the same shares
+(``flow/mrt/floorplan.tcl``).
 
 9.2 Regions
 -----------
