@@ -68,8 +68,11 @@ Run                Checks                                                       
                    each at 50 ns, in each cycle of an APB access, and an access
                    in the first cycle after each reset. No ready or valid
                    output is high while the logic behind it is in reset or
-                   initializing. Random start states come from the gate-level
-                   runs.
+                   initializing. A write ends with pslverr when its access
+                   phase comes more than 1 ns after rst_n falls. Every path is
+                   written with its enable set before the last rst_n pulse and
+                   reads 0x00010000 after it. Random start states come from the
+                   gate-level runs.
 +test=registers    Reset values, read-only and unmapped addresses, counter      .
                    write against increment, minimum weight written as 0, back-
                    to-back accesses without pslverr.
@@ -191,6 +194,104 @@ F3   An entry that W empties is free in the same   overflow     F3 allocation in
 F4   Carry used without the transfer compare       back_to_back Transfer 331 (F4) sequence 1: sack
                                                                 0000000000000010, expected 0000000000000000
 ==== ============================================= ============ ===================================================
+
+2.5 Surviving mutants
+---------------------
+
+The mutants check of sign-off, as run in CI (``signoff run signoff/mrt.toml --only
+lock,design,bench,mutants``), caught 90% of its mutants with the bench before the
+checks of this section were added. The seven survivors are given in the following
+table with the mutant numbers of the check's list. A mutant is called equivalent
+here when no input sequence can change any output.
+
+====== =========================== ================================================== ===========================
+Mutant Change                      Why it survives                                    Test added
+====== =========================== ================================================== ===========================
+1      mrt_window_ram.sv line 44,  Equivalent. A bank is never read and written in    None possible
+       ``!write`` stuck at 1, so a one cycle (slot rule, specification section 3).
+       write also loads            The depth select is used only by the op in M, and
+       select_high                 that op's read at the edge before has loaded it in
+                                   the design and in the mutant alike. A select
+                                   loaded by a write is loaded again by the next read
+                                   before it is used.
+3      mrt_sprayer.sv line 246,    Identical to the RTL, whose reset value is already Added to resets. Every path
+       the reset value of          0 (PATHi resets to 0x00010000), so no input can    enabled before the last
+       path[26].enabled stuck at 0 tell them apart. A lost reset of the same flop was rst_n pulse must read
+                                   not caught either, because no run enabled path 26  0x00010000 after it, which
+                                   before an rst_n pulse.                             catches the lost reset
+8      mrt_tracker.sv line 205,    Equivalent. Pipeline 2 takes bank 6's data in that None possible
+       read_lane stuck at 0 in     M cycle. Bank 2's held read data and depth select
+       memory[2].read_here, so     are loaded again by its own next read before M
+       bank 2 is also read when    uses them. A write to bank 2 in the same cycle
+       pipeline 2 reads bank 6     keeps its write enable and row. Only an extra
+                                   macro read remains.
+24     mrt_dispatch.sv line 243,   Only the order in which the two banks of a         None, left listed
+       tie term of take_second     pipeline are served changes. The slot rule still
+       stuck at 0, so the lower    stops the lower bank after three ops, so the upper
+       bank of a pipeline wins     bank is served a few cycles later. The interface
+       every tie                   specification (section 4.4) leaves the order of
+                                   ack events of different transfers free, and gives
+                                   no latency or rate per bank under contention. The
+                                   turns of specification section 5.5 are not a port
+                                   requirement.
+96     mrt_ack_merge.sv line 65,   It changes only which waiting pipeline is picked   None, left listed
+       ``|grant`` stuck at 1, so a after a cycle without a pick (a stalled ack output
+       cycle without a pick        or no result), and so the order of the events that
+       returns the round-robin     follow. The events of one transfer come from one
+       pointer to pipeline 0       result FIFO and keep their order. The order of ack
+                                   events of different transfers is free (interface
+                                   specification, section 4.4).
+103    mrt_dispatch.sv line 203,   Equivalent. Until init_done no bank has work.      None possible
+       init_done stuck at 1 in     rx_ready is held low, and the rx input stage, bank
+       bank_ready                  queues, merge queues and pipelines are empty from
+                                   the reset that started the sweep. No bank level
+                                   other than none exists, so no op is issued.
+109    mrt_apb_bridge.sv line 61,  The core answers well within that pclk cycle, in   Added to R6 in resets. A
+       acknowledge_synced stuck at about 6.6 ns, so normal accesses end with the      write whose access phase
+       1 in finish, so an access   right data, two pclk cycles early. The interface   comes more than 1 ns after
+       ends one pclk cycle after   specification gives the access length only as      rst_n falls must end with
+       its request rises           about six cycles.                                  pslverr, as interface
+                                                                                      section 8 requires
+====== =========================== ================================================== ===========================
+
+Mutants 24 and 96 change only arbitration orders that the interface specification
+leaves free. A check of those orders would test the implementation rather than the
+ports, and it could fail on a later RTL that keeps the port behaviour but
+arbitrates in another order, so both stay as survivors.
+
+Each mutant was switched on by a plusarg in a copy of the RTL outside the
+repository, one at a time. For mutant 3 the copy drops the reset of path 26's
+enable, because the stated change leaves the RTL as it is. The copy and the bench
+were built with Verilator 5.046 outside sign-off, and every mutant ran all eleven
+runs. A wrapper, also outside the repository, hashed every output port in
+every clk and pclk cycle. Each hash was compared with that of the same copy with
+no mutant on, which passed all eleven runs. The results are given in the following
+table.
+
+====== =========== ========================================================== =============================
+Mutant Runs failed First failure                                              Outputs against no mutant
+====== =========== ========================================================== =============================
+1      None        .                                                          Identical in all eleven runs
+3      resets      cycle 54612 tx_req_ready high in reset or initialization,  .
+                   because path 26 stays enabled at the end of the sweep.
+                   Then rst_n after APB steps: STATUS no_path 0, expected 1,
+                   and PATH26 reads 01010000, expected 00010000
+8      None        .                                                          Identical in all eleven runs
+24     None        .                                                          Differ in workload,
+                                                                              completion, backpressure,
+                                                                              resets and random.
+                                                                              sustained_mfps stays 1,062.7
+96     None        .                                                          Differ in overflow,
+                                                                              completion, backpressure,
+                                                                              resets and random
+103    None        .                                                          Identical in all eleven runs
+109    resets      R6 step 1: rst_n fell 10.6 ns before the access phase,     .
+                   write ended without pslverr. Steps 2 and 3 (5.7 and 3.2 ns
+                   before) fail the same way
+====== =========== ========================================================== =============================
+
+The identical outputs of mutants 1, 8 and 103 agree with the reasoning above but do
+not prove it. The mutants check has not been run again with the new checks.
 
 3. Murphi models
 ================
@@ -350,10 +451,11 @@ checkout to GDS and runs the command and the project scripts.
 6. Status
 =========
 
-The eleven runs of section 2 pass at ``UPDATE_PIPES`` = 4 under ``signoff run
-signoff/mrt.toml --only lock,design,bench -j 4``, with the figures in the
-following table. Coverage, mutants and gate-level simulation were not part of that
-run, and the block is not signed off. The results of the Murphi models are those
+The eleven runs of section 2, with the checks of section 2.5, pass at
+``UPDATE_PIPES`` = 4 under ``signoff run signoff/mrt.toml --only
+lock,design,bench -j 2``, with the figures in the following table. Coverage,
+mutants and gate-level simulation were not part of that run, and the block is not
+signed off. The results of the Murphi models are those
 of section 3.3. Misses stand in ``tb/pending`` and ``signoff/pending`` with their
 figures until they are closed, and the bench has none.
 
@@ -363,5 +465,5 @@ Figure                  Value       Run
 ack_latency_cycles      7           latency
 sustained_mfps          1,062.7     workload
 one_bank_mfps           531.3       one_bank
-Simulation of all runs  4.5 s       All
+Simulation of all runs  2.4 s       All
 ======================= =========== ========

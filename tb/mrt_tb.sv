@@ -2132,6 +2132,11 @@ module mrt_tb;
         begin
           apb_access(1, ADDR_WEIGHT_LIMITS, 32'h0000_2A05, data, error, aborted);
           if (aborted) fail("R6: write aborted without presetn");
+          // The core is in reset before a request raised after rst_n fell
+          // can reach it, so that write must end with pslverr.
+          if (delay < 14.0 && !error)
+            fail($sformatf("R6 step %0d: rst_n fell %0.1f ns before the access phase, write ended without pslverr",
+                           step, 15.0 - delay));
         end
         begin
           @(negedge pclk);
@@ -2195,7 +2200,10 @@ module mrt_tb;
     apb_access(0, ADDR_ID, '0, data, error, aborted, 0);
     if (error || aborted || data != BLOCK_ID) fail($sformatf("C6: third read gives %08h", data));
 
-    // rst_n alone again, then an access in the first cycle after release
+    // rst_n alone again with every path written, then an access in the
+    // first cycle after release
+    for (int p = 0; p < PATHS; p++)
+      path_write(p, 16'(random32()) | 16'h0001, 2 + random_below(254), 1);
     pulse_resets(1, 0);
     apb_access(0, ADDR_ID, '0, data, error, aborted);
     if (!error) fail("rst_n alone: access right after release ended without pslverr");
