@@ -60,6 +60,7 @@ module mrt_dispatch
   logic [BANKS-1:0][1:0]           bank_level;
   logic [BANKS-1:0]                bank_grant;
   logic [UPDATE_PIPES-1:0]         credit_ready;
+  logic                            stages_unused;
 
   // ---------------------------------------------------------------- arrival
   assign arrival_bank = arrival_desc[DESC_TRANSFER_LSB +: 3];
@@ -98,6 +99,15 @@ module mrt_dispatch
 
   assign init_write = ~init_done;
 
+  // ---------------------------------------------------------------- stages R and M
+  // Ops in R and M are counted from the issue side (merge_claims).
+  always_comb begin
+    stages_unused = 1'b0;
+    for (int pipe = 0; pipe < UPDATE_PIPES; pipe++) begin
+      stages_unused = stages_unused ^ (^{stage_valid[pipe][1:0], stage_bank[pipe][1:0]});
+    end
+  end
+
   // ---------------------------------------------------------------- banks
   for (genvar bank = 0; bank < BANKS; bank++) begin : bank_slot
     localparam int PIPE = bank % UPDATE_PIPES;
@@ -112,13 +122,19 @@ module mrt_dispatch
     logic [7:0]           merge_word [MERGE_QUEUE_DEPTH];
     logic [1:0]           merge_read;
     logic [1:0]           merge_write;
+    logic [1:0]           merge_tail;
     logic [2:0]           merge_count;
+    logic [2:0]           merge_total;
     logic [3:0]           merge_filled;
+    logic [3:0]           merge_held;
+    logic                 merge_requested;
+    logic                 merge_allowed;
+    logic                 merge_waiting;
     logic                 merge_queued;
-    logic                 merge_push;
     logic                 merge_pop;
 
-    logic [2:0]           in_flight;
+    logic [2:0]           merge_claims;
+    logic                 leaving;
     logic                 slot_free;
     logic                 merge_space;
     logic                 bypass_wanted;
@@ -143,63 +159,91 @@ module mrt_dispatch
       end
     end
 
+    // The slot at queue_write is free whenever the queue is not full, so the
+    // word is written there without waiting for the bypass decision.
     always_ff @(posedge clk) begin
-      if (queue_push) begin
+      if (arrival_valid && arrival_bank == 3'(bank) && !queue_full[bank]) begin
         queue_word[queue_write] <= arrival_word;
       end
     end
 
     // ---------------------------------------------------------------- merge queue
+    // The request from W comes late in the cycle, so it is only registered,
+    // together with the bank match and the drop check. From the next cycle
+    // on the waiting entry counts as queued for the head, the count and the
+    // drop compare, exactly as if it had been pushed, and it joins
+    // merge_count at the end of that cycle.
+    assign merge_waiting = merge_requested & merge_allowed;
+    assign merge_tail = merge_write + 2'(merge_waiting);
+    assign merge_total = merge_count + 3'(merge_waiting);
+    assign merge_held = merge_filled | (4'(merge_waiting) << merge_write);
+
     // A request for a row already queued is dropped, because the queued
     // operation reads the transfer after the requesting write.
     always_comb begin
       merge_queued = 1'b0;
       for (int index = 0; index < MERGE_QUEUE_DEPTH; index++) begin
-        if (merge_filled[index] && merge_word[index] == merge_row[PIPE]) begin
+        if (merge_held[index] && merge_word[index] == merge_row[PIPE]) begin
           merge_queued = 1'b1;
         end
       end
     end
 
-    assign merge_push = merge_request[PIPE] & (merge_bank[PIPE] == 3'(bank)) & ~merge_queued;
     assign merge_pop = bank_grant[bank] & (bank_level[bank] == LEVEL_MERGE);
-    assign merge_pending[bank] = (merge_count != 3'd0);
+    assign merge_pending[bank] = (merge_count != 3'd0) | merge_waiting;
     assign merge_head[bank] = merge_word[merge_read];
 
     always_ff @(posedge clk) begin
       if (reset) begin
+        merge_requested <= 1'b0;
         merge_read <= '0;
         merge_write <= '0;
         merge_count <= '0;
         merge_filled <= '0;
       end
       else begin
+        merge_requested <= merge_request[PIPE];
         merge_read <= merge_read + 2'(merge_pop);
-        merge_write <= merge_write + 2'(merge_push);
-        merge_count <= merge_count + 3'(merge_push) - 3'(merge_pop);
-        merge_filled <= (merge_filled & ~(4'(merge_pop) << merge_read)) | (4'(merge_push) << merge_write);
+        merge_write <= merge_tail;
+        merge_count <= merge_total - 3'(merge_pop);
+        merge_filled <= merge_held & ~(4'(merge_pop) << merge_read);
       end
     end
 
     always_ff @(posedge clk) begin
-      if (merge_push) begin
-        merge_word[merge_write] <= merge_row[PIPE];
+      merge_allowed <= (merge_bank[PIPE] == 3'(bank)) & ~merge_queued;
+    end
+
+    // The row of W goes into the free slot at merge_tail in every cycle in
+    // which W holds this bank. Only merge_waiting turns it into an entry.
+    always_ff @(posedge clk) begin
+      if (merge_bank[PIPE] == 3'(bank) && merge_total < 3'(MERGE_QUEUE_DEPTH)) begin
+        merge_word[merge_tail] <= merge_row[PIPE];
       end
     end
 
     // ---------------------------------------------------------------- issue conditions
-    // The op in U writes this bank in the cycle a new op would read it.
     // Every op in R to W can still request one merge, so those ops and the
-    // merge queue together stay within the queue depth.
-    always_comb begin
-      in_flight = '0;
-      for (int stage = 0; stage < 4; stage++) begin
-        in_flight = in_flight + 3'(stage_valid[PIPE][stage] && stage_bank[PIPE][stage] == 3'(bank));
+    // merge queue together stay within the queue depth. merge_claims counts
+    // the stored merges and the ops of this bank in R to W. It follows the
+    // ops issued and the ops leaving W instead of summing over the stages,
+    // which is exact because the pipelines never stall. An issued merge op
+    // leaves the queue and enters R, so it changes nothing.
+    assign leaving = stage_valid[PIPE][3] & (stage_bank[PIPE][3] == 3'(bank));
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        merge_claims <= '0;
+      end
+      else begin
+        merge_claims <= merge_claims + 3'(merge_waiting) + 3'(bank_grant[bank] && !merge_pending[bank]) - 3'(leaving);
       end
     end
 
+    assign merge_space = merge_waiting ? (merge_claims < 3'(MERGE_QUEUE_DEPTH - 1)) : (merge_claims < 3'(MERGE_QUEUE_DEPTH));
+
+    // The op in U writes this bank in the cycle a new op would read it.
     assign slot_free = ~(stage_valid[PIPE][2] & (stage_bank[PIPE][2] == 3'(bank)));
-    assign merge_space = ({1'b0, merge_count} + {1'b0, in_flight}) < 4'(MERGE_QUEUE_DEPTH);
     assign bank_ready[bank] = init_done & credit_ready[PIPE] & slot_free & merge_space;
 
     assign bypass_wanted = arrival_valid & (arrival_bank == 3'(bank)) & queue_empty[bank];
@@ -226,9 +270,9 @@ module mrt_dispatch
     localparam int SECOND = pipe + UPDATE_PIPES;
 
     logic [2:0]           chosen;
-    logic [1:0]           chosen_level;
     logic                 chosen_lane;
     logic [WORD_BITS-1:0] chosen_word;
+    logic [7:0]           chosen_merge_row;
     logic [2:0]           credit;
 
     // ---------------------------------------------------------------- bank choice
@@ -237,6 +281,14 @@ module mrt_dispatch
       logic second_request;
       logic take_second;
       logic prefer_second;
+      logic first_queue;
+      logic second_queue;
+      logic first_merge;
+      logic second_merge;
+      logic pick_first_queue;
+      logic pick_second_queue;
+      logic pick_first_merge;
+      logic pick_second_merge;
 
       assign first_request = bank_ready[FIRST] & (bank_level[FIRST] != LEVEL_NONE);
       assign second_request = bank_ready[SECOND] & (bank_level[SECOND] != LEVEL_NONE);
@@ -257,22 +309,42 @@ module mrt_dispatch
           prefer_second <= ~take_second;
         end
       end
+
+      // The issued word is picked from registered state only. A ready bank at
+      // merge or queue level outranks a bypass, so the arrival bank never
+      // decides between two queue heads, and take_second, which waits for the
+      // arrival, drives only the grants and the bank number. Without a ready
+      // request the fields differ from the bank-level view, but issue_valid
+      // is low then.
+      assign first_queue = bank_ready[FIRST] & ~merge_pending[FIRST] & ~queue_empty[FIRST];
+      assign second_queue = bank_ready[SECOND] & ~merge_pending[SECOND] & ~queue_empty[SECOND];
+      assign first_merge = bank_ready[FIRST] & merge_pending[FIRST];
+      assign second_merge = bank_ready[SECOND] & merge_pending[SECOND];
+
+      assign pick_first_queue = first_queue & ~(second_merge | (second_queue & prefer_second));
+      assign pick_second_queue = second_queue & ~(first_merge | (first_queue & ~prefer_second));
+      assign pick_first_merge = first_merge & ~(second_merge & prefer_second);
+      assign pick_second_merge = second_merge & ~(first_merge & ~prefer_second);
+
+      assign chosen_word = pick_first_queue ? queue_head[FIRST] : (pick_second_queue ? queue_head[SECOND] : arrival_word);
+      assign chosen_merge_row = pick_second_merge ? merge_head[SECOND] : merge_head[FIRST];
+      assign issue_merge[pipe] = pick_first_merge | pick_second_merge;
     end
     else begin : one_bank
       assign bank_grant[FIRST] = bank_ready[FIRST] & (bank_level[FIRST] != LEVEL_NONE);
       assign issue_valid[pipe] = bank_grant[FIRST];
       assign chosen = 3'(FIRST);
       assign chosen_lane = 1'b0;
+
+      assign chosen_word = (bank_level[FIRST] == LEVEL_QUEUE) ? queue_head[FIRST] : arrival_word;
+      assign chosen_merge_row = merge_head[FIRST];
+      assign issue_merge[pipe] = (bank_level[FIRST] == LEVEL_MERGE);
     end
 
     // ---------------------------------------------------------------- issued op
-    assign chosen_level = bank_level[chosen];
-    assign chosen_word = (chosen_level == LEVEL_QUEUE) ? queue_head[chosen] : arrival_word;
-
-    assign issue_merge[pipe] = (chosen_level == LEVEL_MERGE);
     assign issue_bank[pipe] = chosen;
     assign issue_lane[pipe] = chosen_lane;
-    assign issue_row[pipe] = issue_merge[pipe] ? merge_head[chosen] : chosen_word[7:0];
+    assign issue_row[pipe] = issue_merge[pipe] ? chosen_merge_row : chosen_word[7:0];
     assign issue_sequence[pipe] = chosen_word[8 +: SEQUENCE_BITS];
     assign issue_path[pipe] = chosen_word[8 + SEQUENCE_BITS +: 6];
     assign issue_last[pipe] = chosen_word[WORD_BITS - 3];

@@ -30,35 +30,45 @@ module mrt_overflow_table
   output logic [3:0]                                              allocated
 );
 
-  logic [OVERFLOW_ENTRIES-1:0]       free;
-  logic [OVERFLOW_ENTRIES-1:0][3:0]  free_rank;
-  logic [OVERFLOW_ENTRIES-1:0]       rank_exists;
-  logic [OVERFLOW_ENTRIES-1:0][2:0]  rank_entry;
-  logic [PIPES-1:0][3:0]             request_rank;
-  logic [3:0]                        grant_count;
+  localparam int RANKS = OVERFLOW_ENTRIES;
+
+  logic [OVERFLOW_ENTRIES-1:0]            free;
+  logic [OVERFLOW_ENTRIES-1:0][RANKS-1:0] entry_rank;
+  logic [RANKS-1:0]                       rank_exists;
+  logic [RANKS-1:0][2:0]                  rank_entry;
+  logic [PIPES-1:0][RANKS-1:0]            lower_requests;
+  (* keep *)
+  logic [PIPES-1:0][RANKS-1:0]            request_rank;
+  logic [PIPES-1:0]                       mask_nonzero;
+  logic [RANKS-1:0]                       requested;
+  logic [RANKS-1:0]                       granted;
+  logic [3:0]                             grant_count;
 
   // ---------------------------------------------------------------- free entries by rank
-  // Ranks come from the registered state only, so the requests of the
-  // update loops meet just the rank compare and the mux below.
+  // The rank of a free entry is the number of free entries below it, kept
+  // one-hot. It comes from the registered state only, so the requests from
+  // the U stages meet nothing but the selects below.
   assign free = ~entry_valid;
 
   always_comb begin
-    logic [3:0] running;
-    running = '0;
+    logic [RANKS-1:0] running;
+    running = RANKS'(1);
     for (int entry = 0; entry < OVERFLOW_ENTRIES; entry++) begin
-      free_rank[entry] = running;
-      running = running + 4'(free[entry]);
+      entry_rank[entry] = running & {RANKS{free[entry]}};
+      if (free[entry]) begin
+        running = running << 1;
+      end
     end
   end
 
   always_comb begin
     rank_exists = '0;
     rank_entry = '0;
-    for (int rank = 0; rank < OVERFLOW_ENTRIES; rank++) begin
+    for (int rank = 0; rank < RANKS; rank++) begin
       for (int entry = 0; entry < OVERFLOW_ENTRIES; entry++) begin
-        if (free[entry] && free_rank[entry] == 4'(rank)) begin
+        if (entry_rank[entry][rank]) begin
           rank_exists[rank] = 1'b1;
-          rank_entry[rank] = 3'(entry);
+          rank_entry[rank] = rank_entry[rank] | 3'(entry);
         end
       end
     end
@@ -66,78 +76,121 @@ module mrt_overflow_table
 
   // ---------------------------------------------------------------- allocation
   // Pipeline p takes the free entry whose rank is the number of lower
-  // pipelines allocating in the same cycle.
+  // pipelines allocating in the same cycle, one-hot in lower_requests.
   always_comb begin
-    logic [3:0] running;
-    running = '0;
+    logic [RANKS-1:0] running;
+    running = RANKS'(1);
     for (int pipe = 0; pipe < PIPES; pipe++) begin
-      request_rank[pipe] = running;
-      running = running + 4'(allocate_valid[pipe]);
+      lower_requests[pipe] = running;
+      if (allocate_valid[pipe]) begin
+        running = running << 1;
+      end
     end
   end
 
   always_comb begin
     for (int pipe = 0; pipe < PIPES; pipe++) begin
-      allocate_grant[pipe] = allocate_valid[pipe] & ~request_rank[pipe][3] & rank_exists[request_rank[pipe][2:0]];
-      allocate_entry[pipe] = rank_entry[request_rank[pipe][2:0]];
+      allocate_grant[pipe] = allocate_valid[pipe] & (|(lower_requests[pipe] & rank_exists));
+      allocate_entry[pipe] = '0;
+      for (int rank = 0; rank < RANKS; rank++) begin
+        if (lower_requests[pipe][rank]) begin
+          allocate_entry[pipe] = allocate_entry[pipe] | rank_entry[rank];
+        end
+      end
+    end
+  end
+
+  // The rank that pipeline p allocates, zero without a request.
+  // requested[k] is set when more than k pipelines allocate.
+  always_comb begin
+    requested = '0;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      request_rank[pipe] = lower_requests[pipe] & {RANKS{allocate_valid[pipe]}};
+      requested = requested | request_rank[pipe];
+    end
+  end
+
+  always_comb begin
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      mask_nonzero[pipe] = |update_mask[pipe];
     end
   end
 
   // ---------------------------------------------------------------- entries
+  // Every entry decodes its own writes in parallel. A set needs a valid
+  // entry and an allocation a free one, so the registered valid bit selects
+  // between the kept state and the written values, and no write has to
+  // override another.
+  //
+  // request_rank and take carry the late requests of the U stages, and take
+  // drives some 85 flops of its entry. Both are kept as nets, so that the
+  // mapper cannot fold the rank select into the logic of every bit, and
+  // placement buffers take once, ahead of the AND-OR logic per bit.
   for (genvar entry = 0; entry < OVERFLOW_ENTRIES; entry++) begin : slot
-    logic                     taken;
+    logic [PIPES-1:0]         mark;
+    (* keep *)
+    logic [PIPES-1:0]         take;
     logic [TRANSFER_BITS-1:0] taken_transfer;
     logic [BLOCK_BITS-1:0]    taken_block;
-    logic [WINDOW_BITS-1:0]   taken_mask;
-    logic [WINDOW_BITS-1:0]   set_bits;
+    logic [WINDOW_BITS-1:0]   written_bits;
     logic [WINDOW_BITS-1:0]   clear_bits;
-    logic [WINDOW_BITS-1:0]   map_next;
+    logic [WINDOW_BITS-1:0]   kept_bits;
+    logic                     kept_any;
+    logic                     marked_any;
+    logic                     taken_any;
 
+    // Write selects
     always_comb begin
-      taken = 1'b0;
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        take[pipe] = |(request_rank[pipe] & entry_rank[entry]);
+        mark[pipe] = set_valid[pipe] & (set_entry[pipe] == 3'(entry)) & entry_valid[entry];
+      end
+    end
+
+    // Written values
+    always_comb begin
       taken_transfer = '0;
       taken_block = '0;
-      taken_mask = '0;
-      set_bits = '0;
+      written_bits = '0;
       clear_bits = '0;
       for (int pipe = 0; pipe < PIPES; pipe++) begin
-        if (allocate_grant[pipe] && allocate_entry[pipe] == 3'(entry)) begin
-          taken = 1'b1;
-          taken_transfer = allocate_transfer[pipe];
-          taken_block = allocate_block[pipe];
-          taken_mask = update_mask[pipe];
+        if (take[pipe]) begin
+          taken_transfer = taken_transfer | allocate_transfer[pipe];
+          taken_block = taken_block | allocate_block[pipe];
         end
-        if (set_valid[pipe] && set_entry[pipe] == 3'(entry)) begin
-          set_bits = set_bits | update_mask[pipe];
+        if (take[pipe] || mark[pipe]) begin
+          written_bits = written_bits | update_mask[pipe];
         end
         clear_bits = clear_bits | release_mask[pipe][entry] | {WINDOW_BITS{clear_entry[pipe][entry]}};
       end
     end
 
     // A set and a clear of one bit in the same cycle leave the bit set.
-    assign map_next = (entry_map[entry] & ~clear_bits) | set_bits;
+    assign kept_bits = entry_map[entry] & ~clear_bits & {WINDOW_BITS{entry_valid[entry]}};
+    assign kept_any = |kept_bits;
+    assign marked_any = |(mark & mask_nonzero);
+    assign taken_any = |(entry_rank[entry] & requested);
 
     always_ff @(posedge clk) begin
       if (reset) begin
         entry_valid[entry] <= 1'b0;
       end
-      else if (taken) begin
-        entry_valid[entry] <= 1'b1;
-      end
       else begin
-        entry_valid[entry] <= entry_valid[entry] & (|map_next);
+        entry_valid[entry] <= taken_any | (entry_valid[entry] & kept_any) | marked_any;
+      end
+    end
+
+    // Transfer and block of a free entry are never used, so they follow the
+    // allocation inputs until the entry is taken.
+    always_ff @(posedge clk) begin
+      if (!entry_valid[entry]) begin
+        entry_transfer[entry] <= taken_transfer;
+        entry_block[entry] <= taken_block;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (taken) begin
-        entry_transfer[entry] <= taken_transfer;
-        entry_block[entry] <= taken_block;
-        entry_map[entry] <= taken_mask;
-      end
-      else begin
-        entry_map[entry] <= map_next;
-      end
+      entry_map[entry] <= kept_bits | written_bits;
     end
   end
 
@@ -149,10 +202,13 @@ module mrt_overflow_table
     end
   end
 
+  // Grants fill the ranks from 0 upwards.
+  assign granted = requested & rank_exists;
+
   always_comb begin
     grant_count = '0;
-    for (int pipe = 0; pipe < PIPES; pipe++) begin
-      grant_count = grant_count + 4'(allocate_grant[pipe]);
+    for (int rank = 0; rank < RANKS; rank++) begin
+      grant_count = grant_count + 4'(granted[rank]);
     end
   end
 

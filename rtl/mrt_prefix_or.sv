@@ -24,8 +24,14 @@ module mrt_prefix_or #(
       localparam int SPAN = 1 << level;
       localparam int LEFT = ((position >> (level + 1)) << (level + 1)) + SPAN - 1;
 
+      // Each node is kept, because the mapper otherwise folds the tree into
+      // a ripple chain to save area.
       if ((position & SPAN) != 0) begin : combine
-        assign prefix[level + 1][position] = prefix[level][position] | prefix[level][LEFT];
+        (* keep *)
+        logic node;
+
+        assign node = prefix[level][position] | prefix[level][LEFT];
+        assign prefix[level + 1][position] = node;
       end
       else begin : pass
         assign prefix[level + 1][position] = prefix[level][position];

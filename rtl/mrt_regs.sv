@@ -88,8 +88,11 @@ module mrt_regs (
   logic                 execute;
   logic [REGISTERS-1:0] register_write;
   logic [31:0]          register_value [REGISTERS];
+  logic [REGISTERS-1:0] register_carry;
   logic [31:0]          register_read;
+  logic                 register_read_carry;
   logic [31:0]          register_read_data;
+  logic                 register_data_carry;
 
   logic                 arrival_event;
   logic [15:0]          arrival_bytes;
@@ -105,7 +108,9 @@ module mrt_regs (
   logic [3:0]           allocated_event;
   logic [BANKS-1:0]     stall_event;
   logic [15:0]          counter_step [COUNTERS];
-  logic [31:0]          counter [COUNTERS];
+  logic [15:0]          counter_low [COUNTERS];
+  logic [15:0]          counter_high [COUNTERS];
+  logic [COUNTERS-1:0]  counter_carry;
 
   // ---------------------------------------------------------------- request detect
   mrt_sync request_sync (
@@ -176,8 +181,18 @@ module mrt_regs (
   assign register_write = register_select & {REGISTERS{execute & access_write}};
 
   // ---------------------------------------------------------------- path table port
-  assign path_write = execute & path_select & access_write;
-  assign path_read = execute & path_select & ~access_write;
+  // path_write is raised in DECODE, a cycle ahead of the table write. The
+  // sprayer registers it beside the path table and writes in EXECUTE, so the
+  // write lands at the same edge as every other register write.
+  assign path_write = (state == DECODE) & (access_address[9:6] == PATH_PAGE) & access_write;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      path_read <= 1'b0;
+    else
+      path_read <= (state == DECODE) & (access_address[9:6] == PATH_PAGE) & ~access_write;
+  end
+
   assign path_index = access_address[5:0];
   assign path_write_data = access_write_data[24:0];
 
@@ -187,8 +202,11 @@ module mrt_regs (
     register_value[INDEX_CONTROL] = {30'd0, tx_enable, rx_enable};
     register_value[INDEX_STATUS] = {24'd0, overflow_used, 2'd0, no_path, init_done};
     register_value[INDEX_WEIGHT_LIMITS] = {16'd0, weight_maximum, weight_minimum};
-    for (int j = 0; j < COUNTERS; j++)
-      register_value[FIRST_COUNTER + j] = counter[j];
+    register_carry = '0;
+    for (int j = 0; j < COUNTERS; j++) begin
+      register_value[FIRST_COUNTER + j] = {counter_high[j], counter_low[j]};
+      register_carry[FIRST_COUNTER + j] = counter_carry[j];
+    end
   end
 
   always_comb begin
@@ -197,9 +215,13 @@ module mrt_regs (
       register_read = register_read | (register_value[i] & {32{register_select[i]}});
   end
 
+  assign register_read_carry = |(register_carry & register_select);
+
   always_ff @(posedge clk) begin
-    if (execute)
+    if (execute) begin
       register_read_data <= register_read;
+      register_data_carry <= register_read_carry;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -209,7 +231,7 @@ module mrt_regs (
       else if (path_select)
         response_data <= {7'd0, path_read_data};
       else
-        response_data <= register_read_data;
+        response_data <= {register_read_data[31:16] + {15'd0, register_data_carry}, register_read_data[15:0]};
       response_error <= ~(|register_select | path_select);
     end
   end
@@ -268,9 +290,10 @@ module mrt_regs (
     end
   end
 
+  // The byte count is taken with its own select, so synthesis does not merge
+  // it with the skid entry of the rx input stage at the west edge.
   always_ff @(posedge clk) begin
-    if (arrival_taken)
-      arrival_bytes <= arrival_length;
+    arrival_bytes <= arrival_taken ? arrival_length : 16'd0;
   end
 
   always_comb begin
@@ -285,21 +308,32 @@ module mrt_regs (
     counter_step[COUNT_MERGES] = {15'd0, merge_event};
     counter_step[COUNT_GRANTS] = {15'd0, grant_event};
     counter_step[COUNT_FEEDBACK] = {15'd0, feedback_event};
-    counter_step[COUNT_RX_BYTES] = arrival_event ? arrival_bytes : 16'd0;
+    counter_step[COUNT_RX_BYTES] = arrival_bytes;
     for (int b = 0; b < BANKS; b++)
       counter_step[COUNT_STALL_BANK0 + b] = {15'd0, stall_event[b]};
   end
 
   // ---------------------------------------------------------------- counters
-  // An APB write in the same cycle as an increment stores the written value.
+  // The carry out of the lower half is registered and added to the upper
+  // half in the next cycle, which keeps both adders 16 bits long. A read adds
+  // a carry still in flight, so the value seen over APB is exact. An APB
+  // write in the same cycle as an increment stores the written value.
   always_ff @(posedge clk) begin
     for (int j = 0; j < COUNTERS; j++) begin
-      if (reset)
-        counter[j] <= '0;
-      else if (register_write[FIRST_COUNTER + j])
-        counter[j] <= access_write_data;
-      else
-        counter[j] <= counter[j] + {16'd0, counter_step[j]};
+      if (reset) begin
+        counter_low[j] <= '0;
+        counter_high[j] <= '0;
+        counter_carry[j] <= 1'b0;
+      end
+      else if (register_write[FIRST_COUNTER + j]) begin
+        counter_low[j] <= access_write_data[15:0];
+        counter_high[j] <= access_write_data[31:16];
+        counter_carry[j] <= 1'b0;
+      end
+      else begin
+        {counter_carry[j], counter_low[j]} <= {1'b0, counter_low[j]} + {1'b0, counter_step[j]};
+        counter_high[j] <= counter_high[j] + {15'd0, counter_carry[j]};
+      end
     end
   end
 

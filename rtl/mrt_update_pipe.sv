@@ -58,6 +58,25 @@ module mrt_update_pipe
   output logic [EVENT_BITS-1:0]                                result_event
 );
 
+  // ================================================================ compare
+  // Magnitude compare as a tree of greater and equal pairs. The read data
+  // reach the compares of M late, and an adder-based compare maps to a
+  // ripple chain.
+  function automatic logic at_least(input logic [15:0] left, input logic [15:0] right);
+    logic [15:0] greater;
+    logic [15:0] equal;
+
+    greater = left & ~right;
+    equal = ~(left ^ right);
+    for (int span = 1; span < 16; span = span * 2) begin
+      for (int low = 0; low < 16; low = low + 2 * span) begin
+        greater[low] = greater[low + span] | (equal[low + span] & greater[low]);
+        equal[low] = equal[low + span] & equal[low];
+      end
+    end
+    return greater[0] | equal[0];
+  endfunction
+
   // ================================================================ stage R
   logic                     r_valid;
   logic                     r_merge;
@@ -70,6 +89,7 @@ module mrt_update_pipe
   logic                     r_ecn;
   logic                     r_generation;
   logic [WINDOW_BITS-1:0]   r_onehot;
+  logic [TRANSFER_BITS-1:0] r_transfer;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -99,6 +119,7 @@ module mrt_update_pipe
 
   // A merge op carries no fragment bit.
   assign r_onehot = r_merge ? '0 : (64'd1 << r_sequence[5:0]);
+  assign r_transfer = {r_row, r_bank};
 
   // ================================================================ stage M
   logic                     m_valid;
@@ -112,11 +133,13 @@ module mrt_update_pipe
   logic                     m_ecn;
   logic                     m_generation;
   logic [WINDOW_BITS-1:0]   m_onehot;
+  logic [3:0][BLOCK_BITS-1:0] m_block_down;
+  logic                     m_forward;
+  logic                     m_follows;
 
   logic [TRANSFER_BITS-1:0] m_transfer;
   logic [CONTEXT_BITS-1:0]  ram_context;
   logic [WINDOW_BITS-1:0]   ram_window;
-  logic                     m_forward;
   logic [CONTEXT_BITS-1:0]  m_context;
   logic [WINDOW_BITS-1:0]   m_window;
   logic [BASE_BITS-1:0]     m_base;
@@ -125,8 +148,10 @@ module mrt_update_pipe
   logic                     m_state_generation;
   logic                     m_count_known;
   logic                     m_complete;
+  logic [BLOCK_BITS-1:0]    m_block;
   logic                     m_borrow;
-  logic [10:0]              m_distance;
+  logic [3:0]               m_block_equal;
+  logic                     m_block_lower;
   logic                     m_below;
   logic                     m_in_window;
   logic                     m_next_block;
@@ -137,10 +162,8 @@ module mrt_update_pipe
   logic                     m_sequence_limit;
   logic                     m_sequence_zero;
   logic                     m_beyond_count;
-  logic [BLOCK_BITS-1:0]    m_block;
   logic [COUNT_BITS-1:0]    m_sequence_next;
   logic [WINDOW_BITS-1:0]   m_base_mask;
-  logic                     m_follows;
   logic                     m_same_block;
   logic                     m_same_sequence;
   logic                     m_after_previous;
@@ -187,6 +210,27 @@ module mrt_update_pipe
     m_onehot <= r_onehot;
   end
 
+  // Sequence block less 0 to 3, for the class compares in M
+  always_ff @(posedge clk) begin
+    for (int step = 0; step < 4; step++) begin
+      m_block_down[step] <= r_sequence[15:6] - 10'(step);
+    end
+  end
+
+  // ---------------------------------------------------------------- forward selects
+  // The ops now in U and M are in W and U when this op reaches M, so both
+  // transfer compares are made here and registered.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      m_forward <= 1'b0;
+      m_follows <= 1'b0;
+    end
+    else begin
+      m_forward <= u_valid & (u_transfer == r_transfer);
+      m_follows <= m_valid & (m_transfer == r_transfer);
+    end
+  end
+
   assign m_transfer = {m_row, m_bank};
   assign u_transfer = {u_row, u_bank};
   assign w_transfer = {w_row, w_bank};
@@ -206,7 +250,6 @@ module mrt_update_pipe
 
   // ---------------------------------------------------------------- W to M forward
   // The op in W writes at the end of this cycle, after this op's read.
-  assign m_forward = w_valid & (w_transfer == m_transfer);
   assign m_context = m_forward ? write_context : ram_context;
   assign m_window = m_forward ? written_window : ram_window;
 
@@ -218,13 +261,23 @@ module mrt_update_pipe
   assign m_complete = m_open & m_count_known & (m_base == m_count);
 
   // ---------------------------------------------------------------- classification
-  // Distance from the base in whole blocks, sign in bit 10
-  assign m_borrow = (m_sequence[5:0] < m_base[5:0]);
-  assign m_distance = {1'b0, m_sequence[15:6]} - {2'b00, m_base[BASE_BITS-1:6]} - 11'(m_borrow);
-  assign m_below = m_distance[10];
-  assign m_in_window = ~m_below & (m_distance[9:0] == 10'd0);
-  assign m_next_block = ~m_below & (m_distance[9:0] == 10'd1);
-  assign m_far_block = ~m_below & (m_distance[9:0] == 10'd2);
+  // Distance from the base in whole blocks, with a borrow from the position.
+  // Each class is an equality of the base block with a sequence block that
+  // R has already stepped down, so no subtractor follows the read.
+  assign m_block = {1'b0, m_base[BASE_BITS-1:6]};
+  assign m_borrow = ~at_least(16'(m_sequence[5:0]), 16'(m_base[5:0]));
+
+  always_comb begin
+    for (int step = 0; step < 4; step++) begin
+      m_block_equal[step] = (m_block_down[step] == m_block);
+    end
+  end
+
+  assign m_block_lower = ~at_least(16'(m_sequence[15:6]), 16'(m_block));
+  assign m_below = m_block_lower | (m_borrow & m_block_equal[0]);
+  assign m_in_window = m_borrow ? m_block_equal[1] : m_block_equal[0];
+  assign m_next_block = m_borrow ? m_block_equal[2] : m_block_equal[1];
+  assign m_far_block = m_borrow ? m_block_equal[3] : m_block_equal[2];
 
   // Same classes against base 0, for an op that opens the transfer
   assign m_fresh_in_window = (m_sequence[15:6] == 10'd0);
@@ -233,15 +286,13 @@ module mrt_update_pipe
 
   assign m_sequence_limit = (m_sequence >= 16'd32767);
   assign m_sequence_zero = (m_sequence == 16'd0);
-  assign m_beyond_count = m_count_known & (m_sequence >= {1'b0, m_count});
+  assign m_beyond_count = m_count_known & at_least(m_sequence, {1'b0, m_count});
   assign m_sequence_next = m_sequence[COUNT_BITS-1:0] + 15'd1;
 
-  assign m_block = {1'b0, m_base[BASE_BITS-1:6]};
   assign m_base_mask = {WINDOW_BITS{1'b1}} << m_base[5:0];
 
   // ---------------------------------------------------------------- previous op compare
   // The op now in U is the previous op when this one reaches U.
-  assign m_follows = u_valid & (u_transfer == m_transfer);
   assign m_same_block = (u_sequence[15:6] == m_sequence[15:6]);
   assign m_same_sequence = (u_sequence == m_sequence);
   assign m_after_previous = (m_sequence > u_sequence);
@@ -280,30 +331,32 @@ module mrt_update_pipe
   logic                     u_ecn;
   logic                     u_generation;
   logic [WINDOW_BITS-1:0]   u_onehot;
+  logic [WINDOW_BITS-1:0]   u_update_mask;
   logic                     u_same_block;
   logic                     u_same_sequence;
   logic                     u_after_previous;
   logic                     u_open;
   logic                     u_state_generation;
+  logic                     u_generation_differs;
   logic                     u_complete;
   logic [COUNT_BITS-1:0]    u_count;
   logic                     u_count_known;
+  logic                     u_count_from_op;
   logic [5:0]               u_base_index;
   logic [WINDOW_BITS-1:0]   u_base_mask;
   logic [WINDOW_BITS-1:0]   u_window;
-  logic [WINDOW_BITS-1:0]   u_consumed;
-  logic                     u_previous_fresh;
+  logic                     u_window_bit;
+  logic                     u_hit_consumed;
   logic                     u_previous_crossed;
   logic                     u_previous_set_count;
   logic                     u_previous_recorded;
   logic [2:0]               u_previous_entry;
-  logic                     u_below;
-  logic                     u_in_window;
-  logic                     u_next_block;
-  logic                     u_far_block;
+  logic                     u_base_below;
+  logic                     u_base_in_window;
+  logic                     u_base_next_block;
+  logic                     u_base_far_block;
   logic                     u_fresh_in_window;
   logic                     u_fresh_next_block;
-  logic                     u_fresh_far_block;
   logic                     u_sequence_limit;
   logic                     u_sequence_zero;
   logic                     u_beyond_count;
@@ -325,11 +378,12 @@ module mrt_update_pipe
   logic [COUNT_BITS-1:0]    w_count;
   logic [BASE_BITS-1:0]     w_base;
   logic [WINDOW_BITS-1:0]   w_base_mask;
-  logic [OVERFLOW_ENTRIES-1:0] w_owner;
-  logic [OVERFLOW_ENTRIES-1:0] w_release_low;
-  logic [OVERFLOW_ENTRIES-1:0] w_release_high;
+  logic [OVERFLOW_ENTRIES-1:0] w_take_low;
+  logic [OVERFLOW_ENTRIES-1:0] w_take_high;
+  logic [OVERFLOW_ENTRIES-1:0] w_clear;
+  logic [WINDOW_BITS-1:0]   w_map_low;
+  logic [WINDOW_BITS-1:0]   w_map_high;
   logic [WINDOW_BITS-1:0]   w_window;
-  logic                     w_fresh;
   logic [5:0]               w_path;
   logic                     w_ecn;
   logic                     w_duplicate;
@@ -347,17 +401,15 @@ module mrt_update_pipe
   end
 
   // ---------------------------------------------------------------- state rules
-  logic                     generation_differs;
   logic                     fresh;
   logic                     duplicate_complete;
   logic                     stale;
   logic                     proceed;
   logic                     merge_active;
 
-  assign generation_differs = (u_generation != u_state_generation);
-  assign fresh = ~u_merge & (~u_open | (u_complete & generation_differs));
-  assign duplicate_complete = ~u_merge & u_open & u_complete & ~generation_differs;
-  assign stale = ~u_merge & u_open & ~u_complete & generation_differs;
+  assign fresh = ~u_merge & (~u_open | (u_complete & u_generation_differs));
+  assign duplicate_complete = ~u_merge & u_open & u_complete & ~u_generation_differs;
+  assign stale = ~u_merge & u_open & ~u_complete & u_generation_differs;
   assign proceed = ~u_merge & ~duplicate_complete & ~stale;
   assign merge_active = u_merge & u_open & ~u_complete;
 
@@ -366,10 +418,9 @@ module mrt_update_pipe
   logic [BLOCK_BITS-1:0]    block_high;
   logic [BLOCK_BITS-1:0]    block_after;
 
-  // After an op that opened the transfer, the blocks count from 0.
-  assign block_low = u_previous_fresh ? 10'd0 : (u_previous_crossed ? u_block_plus1 : u_block);
-  assign block_high = u_previous_fresh ? 10'd1 : (u_previous_crossed ? u_block_plus2 : u_block_plus1);
-  assign block_after = u_previous_fresh ? 10'd2 : (u_previous_crossed ? u_block_plus3 : u_block_plus2);
+  assign block_low = u_previous_crossed ? u_block_plus1 : u_block;
+  assign block_high = u_previous_crossed ? u_block_plus2 : u_block_plus1;
+  assign block_after = u_previous_crossed ? u_block_plus3 : u_block_plus2;
 
   // ---------------------------------------------------------------- release candidates
   // The entries that W releases from are matched here against the table
@@ -391,35 +442,50 @@ module mrt_update_pipe
     end
   end
 
+  // ---------------------------------------------------------------- release maps
+  // The maps of the low, high and after entries are taken here, so that W
+  // builds the written window and its count from registers. Between this
+  // cycle and W a map of the transfer changes only by this op's own record,
+  // which is never inside its new window, and by the W op now in front. The
+  // bits that op releases reach this op's window through the carry, and an
+  // entry it clears on completion is left out here.
+  logic [WINDOW_BITS-1:0]   map_low;
+  logic [WINDOW_BITS-1:0]   map_high;
+  logic [WINDOW_BITS-1:0]   map_after;
+
+  always_comb begin
+    map_low = '0;
+    map_high = '0;
+    map_after = '0;
+    for (int entry = 0; entry < OVERFLOW_ENTRIES; entry++) begin
+      if (entry_low[entry] && !clear_entry[entry]) begin
+        map_low = map_low | table_map[entry];
+      end
+      if (entry_high[entry] && !clear_entry[entry]) begin
+        map_high = map_high | table_map[entry];
+      end
+      if (entry_after[entry] && !clear_entry[entry]) begin
+        map_after = map_after | table_map[entry];
+      end
+    end
+  end
+
   // ---------------------------------------------------------------- class correction
   // The previous op moved the base over its consumed positions: a window
   // fragment there is now below the base, and a fragment one block further
   // on is now one class closer.
-  logic                     hit_consumed;
-  logic                     base_below;
-  logic                     base_in_window;
-  logic                     base_next_block;
-  logic                     base_far_block;
   logic                     class_below;
   logic                     class_in_window;
   logic                     class_next_block;
   logic                     class_beyond;
 
-  assign hit_consumed = |(u_onehot & u_consumed);
-
-  assign base_below = ~u_previous_fresh & u_below;
-  assign base_in_window = u_previous_fresh ? u_fresh_in_window : u_in_window;
-  assign base_next_block = u_previous_fresh ? u_fresh_next_block : u_next_block;
-  assign base_far_block = u_previous_fresh ? u_fresh_far_block : u_far_block;
-
-  assign class_below = ~fresh & (base_below | (base_in_window & hit_consumed));
-  assign class_in_window = fresh ? u_fresh_in_window : ((base_in_window & ~hit_consumed) | (base_next_block & hit_consumed));
-  assign class_next_block = fresh ? u_fresh_next_block : ((base_next_block & ~hit_consumed) | (base_far_block & hit_consumed));
+  assign class_below = ~fresh & (u_base_below | (u_base_in_window & u_hit_consumed));
+  assign class_in_window = fresh ? u_fresh_in_window : (u_hit_consumed ? u_base_next_block : u_base_in_window);
+  assign class_next_block = fresh ? u_fresh_next_block : (u_hit_consumed ? u_base_far_block : u_base_next_block);
   assign class_beyond = ~class_below & ~class_in_window & ~class_next_block;
 
   // ---------------------------------------------------------------- arrival rules
   logic                     beyond_count_open;
-  logic                     limit_open;
   logic                     out_of_range;
   logic                     received;
   logic                     window_bit;
@@ -431,25 +497,12 @@ module mrt_update_pipe
   logic                     beyond;
 
   // Count limit of an open transfer, as left by the previous op
-  always_comb begin
-    if (u_previous_set_count) begin
-      beyond_count_open = u_after_previous;
-    end
-    else if (u_previous_fresh) begin
-      beyond_count_open = 1'b0;
-    end
-    else begin
-      beyond_count_open = u_beyond_count;
-    end
-  end
-
-  assign limit_open = u_sequence_limit | beyond_count_open;
+  assign beyond_count_open = u_previous_set_count ? u_after_previous : u_beyond_count;
   assign out_of_range = proceed & (u_sequence_limit | (~fresh & beyond_count_open));
 
-  // Received before, by the view of M or by the previous op's record. M's
-  // view belongs to an older generation when the transfer opened since.
-  assign received = ~fresh & ((~u_previous_fresh & u_received) | (u_previous_recorded & u_same_sequence));
-  assign window_bit = ~fresh & (|(u_onehot & u_window));
+  // Received before, by the view of M or by the previous op's record
+  assign received = ~fresh & (u_received | (u_previous_recorded & u_same_sequence));
+  assign window_bit = ~fresh & u_window_bit;
 
   assign in_range = proceed & ~out_of_range;
   assign set_candidate = in_range & class_in_window;
@@ -467,7 +520,7 @@ module mrt_update_pipe
   logic                     nack;
 
   assign previous_entry = u_previous_recorded & u_same_block;
-  assign entry_known = previous_entry | (~fresh & ~u_previous_fresh & u_entry_present);
+  assign entry_known = previous_entry | (~fresh & u_entry_present);
   assign entry_index = previous_entry ? u_previous_entry : u_entry_index;
 
   assign set_valid = u_valid & record & entry_known;
@@ -475,36 +528,41 @@ module mrt_update_pipe
   assign allocate_valid = u_valid & record & ~entry_known;
   assign allocate_transfer = u_transfer;
   assign allocate_block = u_sequence[15:6];
-  assign update_mask = u_onehot;
+  assign update_mask = u_update_mask;
 
   assign recorded = set_valid | (allocate_valid & allocate_grant);
   assign recorded_entry = entry_known ? entry_index : allocate_entry;
   assign nack = beyond | (allocate_valid & ~allocate_grant);
 
   // ---------------------------------------------------------------- run search
-  // One gate per bit places the fragment: a window fragment on a position
-  // the previous op left, or a next-block fragment on one it consumed. The
-  // bit is searched even when the op turns out to be a duplicate or stale,
-  // because only an accepted window fragment or a merge op uses the result.
-  logic [WINDOW_BITS-1:0]   set_vector;
+  // The search takes the op's bit on its own position, whatever the class
+  // and the arrival rules decide. Only an accepted window fragment or a
+  // merge op uses the result: the class then places the bit on exactly this
+  // position, and a merge op carries no bit.
   logic [WINDOW_BITS-1:0]   search_window;
+  logic [WINDOW_BITS-1:0]   search_zero;
+  logic [WINDOW_BITS-1:0]   search_zero_upper;
+  logic                     found_upper;
+  logic                     found_whole;
   logic [WINDOW_BITS-1:0]   run_consumed;
   logic [WINDOW_BITS-1:0]   run_mask;
-  logic [WINDOW_BITS-1:0]   run_onehot;
   logic [5:0]               run_index;
   logic                     run_crossed;
 
-  assign set_vector = u_onehot & ((u_consumed & {WINDOW_BITS{base_next_block & ~limit_open}}) | (~u_consumed & {WINDOW_BITS{base_in_window & ~limit_open}}));
-  assign search_window = u_window | set_vector;
+  assign search_window = u_window | u_onehot;
+  assign search_zero = ~search_window;
+  assign search_zero_upper = search_zero & u_base_mask;
+  assign found_upper = |search_zero_upper;
+  assign found_whole = |search_zero;
 
   mrt_run_search run_search (
-    .window      (search_window),
-    .base_mask   (u_base_mask),
-    .consumed    (run_consumed),
-    .next_mask   (run_mask),
-    .next_onehot (run_onehot),
-    .next_index  (run_index),
-    .crossed     (run_crossed)
+    .window     (search_window),
+    .base_mask  (u_base_mask),
+    .base_index (u_base_index),
+    .consumed   (run_consumed),
+    .next_mask  (run_mask),
+    .next_index (run_index),
+    .crossed    (run_crossed)
   );
 
   // ---------------------------------------------------------------- opening op
@@ -516,7 +574,7 @@ module mrt_update_pipe
   assign fresh_advance = u_fresh_in_window & u_sequence_zero;
   assign fresh_window = u_onehot & {WINDOW_BITS{u_fresh_in_window & ~u_sequence_zero}};
 
-  // ---------------------------------------------------------------- new context
+  // ---------------------------------------------------------------- count state
   logic                     advance;
   logic                     new_open;
   logic                     new_generation;
@@ -524,20 +582,6 @@ module mrt_update_pipe
   logic                     set_count;
   logic [COUNT_BITS-1:0]    new_count;
   logic                     new_count_known;
-  logic                     advance_count_set;
-  logic [COUNT_BITS-1:0]    advance_count;
-  logic                     advance_count_known;
-  logic [WINDOW_BITS-1:0]   advance_count_onehot;
-  logic                     advance_block_equal;
-  logic                     advance_index_equal;
-  logic                     advance_complete;
-  logic                     new_complete;
-  logic                     new_crossed;
-  logic [WINDOW_BITS-1:0]   new_consumed;
-  logic [WINDOW_BITS-1:0]   new_window;
-  logic [WINDOW_BITS-1:0]   new_mask;
-  logic [5:0]               new_index;
-  logic [BASE_BITS-7:0]     new_block;
 
   assign advance = set_bit | merge_active;
   assign new_open = u_open | fresh;
@@ -548,22 +592,61 @@ module mrt_update_pipe
   assign new_count = set_count ? u_sequence_next : (fresh ? '0 : u_count);
   assign new_count_known = set_count | (~fresh & u_count_known);
 
-  // Completion of a moving base in an open transfer, kept free of the
-  // allocation result
-  assign advance_count_set = set_bit & u_last & ~u_count_known;
-  assign advance_count = advance_count_set ? u_sequence_next : u_count;
-  assign advance_count_known = advance_count_set | u_count_known;
-  assign advance_count_onehot = 64'd1 << advance_count[5:0];
-  assign advance_block_equal = ({1'b0, advance_count[COUNT_BITS-1:6]} == (run_crossed ? block_high : block_low));
-  assign advance_index_equal = |(run_onehot & advance_count_onehot);
-  assign advance_complete = advance_count_known & advance_block_equal & advance_index_equal;
+  // ---------------------------------------------------------------- completion
+  // A moving base completes the transfer when it lands on the count. The
+  // check runs beside the search rather than after it: the count position
+  // is a zero and every position from the base up to it is a one. The count
+  // is the one this op sets when it carries the last fragment of a transfer
+  // without a count, which needs an accepted fragment, and the count in the
+  // context otherwise.
+  logic                     count_from_op;
+  logic [COUNT_BITS-1:0]    end_count;
+  logic                     end_known;
+  logic [WINDOW_BITS-1:0]   end_below;
+  logic [WINDOW_BITS-1:0]   end_onehot;
+  logic [BLOCK_BITS-1:0]    end_block;
+  logic                     end_at_or_above;
+  logic                     end_at_base;
+  logic                     end_zero;
+  logic                     end_ones_upper;
+  logic                     end_ones_around;
+  logic                     end_low;
+  logic                     end_high;
+  logic                     advance_complete;
+
+  assign count_from_op = u_count_from_op;
+  assign end_count = count_from_op ? u_sequence_next : u_count;
+  assign end_known = count_from_op ? set_bit : u_count_known;
+
+  assign end_below = ~({WINDOW_BITS{1'b1}} << end_count[5:0]);
+  assign end_onehot = 64'd1 << end_count[5:0];
+  assign end_block = {1'b0, end_count[COUNT_BITS-1:6]};
+  assign end_at_or_above = (end_count[5:0] >= u_base_index);
+  assign end_at_base = (end_count[5:0] == u_base_index);
+
+  assign end_zero = |(search_zero & end_onehot);
+  assign end_ones_upper = ~(|(search_zero_upper & end_below));
+  assign end_ones_around = ~found_upper & ~(|(search_zero & end_below));
+
+  // The run stops in the base's block, or wraps into the next one. A full
+  // window wraps onto the base position itself.
+  assign end_low = end_at_or_above & end_zero & end_ones_upper & (end_block == block_low);
+  assign end_high = ((~end_at_or_above & end_zero & end_ones_around) | (end_at_base & ~found_whole)) & (end_block == block_high);
+  assign advance_complete = end_known & (end_low | end_high);
+
+  // ---------------------------------------------------------------- new context
+  logic                     new_complete;
+  logic                     new_crossed;
+  logic [WINDOW_BITS-1:0]   new_window;
+  logic [WINDOW_BITS-1:0]   new_mask;
+  logic [5:0]               new_index;
+  logic [BASE_BITS-7:0]     new_block;
 
   // Results, selected last
   always_comb begin
     if (fresh) begin
       new_complete = fresh_advance & u_last;
       new_crossed = 1'b0;
-      new_consumed = {63'd0, fresh_advance};
       new_window = fresh_window;
       new_mask = fresh_advance ? {{(WINDOW_BITS - 1){1'b1}}, 1'b0} : '1;
       new_index = {5'd0, fresh_advance};
@@ -572,7 +655,6 @@ module mrt_update_pipe
     else if (advance) begin
       new_complete = advance_complete;
       new_crossed = run_crossed;
-      new_consumed = run_consumed;
       new_window = search_window & ~run_consumed;
       new_mask = run_mask;
       new_index = run_index;
@@ -581,7 +663,6 @@ module mrt_update_pipe
     else begin
       new_complete = u_complete;
       new_crossed = 1'b0;
-      new_consumed = '0;
       new_window = u_window;
       new_mask = u_base_mask;
       new_index = u_base_index;
@@ -589,10 +670,44 @@ module mrt_update_pipe
     end
   end
 
+  // ---------------------------------------------------------------- next op
+  // The op in M takes this op's result in U when it follows on the same
+  // transfer. Its window bit, and whether this op's run consumed its
+  // position, are registered for it here. The run covers the position when
+  // every position from the base up to it is a one.
+  logic [WINDOW_BITS-1:0]   next_upto;
+  logic                     next_at_or_above;
+  logic                     next_covered;
+  logic                     next_window_bit;
+  logic                     next_consumed;
+  logic                     follows_fresh;
+
+  assign next_upto = {WINDOW_BITS{1'b1}} >> (6'd63 - m_sequence[5:0]);
+  assign next_at_or_above = (m_sequence[5:0] >= u_base_index);
+  assign next_covered = next_at_or_above ? ~(|(search_zero_upper & next_upto)) : (~found_upper & ~(|(search_zero & next_upto)));
+
+  always_comb begin
+    if (fresh) begin
+      next_window_bit = |(m_onehot & fresh_window);
+      next_consumed = fresh_advance & m_onehot[0];
+    end
+    else if (advance) begin
+      next_window_bit = |(m_onehot & search_window) & ~next_covered;
+      next_consumed = ~m_merge & next_covered;
+    end
+    else begin
+      next_window_bit = |(m_onehot & u_window);
+      next_consumed = 1'b0;
+    end
+  end
+
+  assign follows_fresh = m_follows & fresh;
+
   // ---------------------------------------------------------------- U registers
   // When the next op follows this one on the same transfer, it takes this
-  // op's result instead of the M view. The select is known early in M, so
-  // the forward costs one mux at the end of the loop.
+  // op's result instead of the M view. The select is registered in R, so
+  // the forward costs one mux at the end of the loop. The classes from M
+  // are moved to base 0 here when this op opens the transfer.
   always_ff @(posedge clk) begin
     u_merge <= m_merge;
     u_bank <= m_bank;
@@ -604,37 +719,39 @@ module mrt_update_pipe
     u_ecn <= m_ecn;
     u_generation <= m_generation;
     u_onehot <= m_onehot;
+    u_update_mask <= m_onehot & {WINDOW_BITS{~m_merge}};
     u_same_block <= m_same_block;
     u_same_sequence <= m_same_sequence;
     u_after_previous <= m_after_previous;
-    u_below <= m_below;
-    u_in_window <= m_in_window;
-    u_next_block <= m_next_block;
-    u_far_block <= m_far_block;
+    u_base_below <= ~follows_fresh & m_below;
+    u_base_in_window <= follows_fresh ? m_fresh_in_window : m_in_window;
+    u_base_next_block <= follows_fresh ? m_fresh_next_block : m_next_block;
+    u_base_far_block <= follows_fresh ? m_fresh_far_block : m_far_block;
     u_fresh_in_window <= m_fresh_in_window;
     u_fresh_next_block <= m_fresh_next_block;
-    u_fresh_far_block <= m_fresh_far_block;
     u_sequence_limit <= m_sequence_limit;
     u_sequence_zero <= m_sequence_zero;
-    u_beyond_count <= m_beyond_count;
-    u_block <= m_block;
-    u_block_plus1 <= m_block + 10'd1;
-    u_block_plus2 <= m_block + 10'd2;
+    u_beyond_count <= ~follows_fresh & m_beyond_count;
+    u_block <= follows_fresh ? 10'd0 : m_block;
+    u_block_plus1 <= follows_fresh ? 10'd1 : m_block + 10'd1;
+    u_block_plus2 <= follows_fresh ? 10'd2 : m_block + 10'd2;
     u_block_plus3 <= m_block + 10'd3;
     u_sequence_next <= m_sequence_next;
-    u_entry_present <= m_entry_present;
+    u_entry_present <= ~follows_fresh & m_entry_present;
     u_entry_index <= m_entry_index;
-    u_received <= m_received;
+    u_received <= ~follows_fresh & m_received;
     u_open <= m_follows ? new_open : m_open;
     u_state_generation <= m_follows ? new_generation : m_state_generation;
+    u_generation_differs <= m_generation ^ (m_follows ? new_generation : m_state_generation);
     u_complete <= m_follows ? new_complete : m_complete;
     u_count <= m_follows ? new_count : m_count;
     u_count_known <= m_follows ? new_count_known : m_count_known;
+    u_count_from_op <= m_last & ~(m_follows ? new_count_known : m_count_known);
     u_base_index <= m_follows ? new_index : m_base[5:0];
     u_base_mask <= m_follows ? new_mask : m_base_mask;
     u_window <= m_follows ? new_window : m_window;
-    u_consumed <= m_follows ? new_consumed : '0;
-    u_previous_fresh <= m_follows & fresh;
+    u_window_bit <= m_follows ? next_window_bit : m_window_bit;
+    u_hit_consumed <= m_follows & next_consumed;
     u_previous_crossed <= m_follows & new_crossed;
     u_previous_set_count <= m_follows & set_count;
     u_previous_recorded <= m_follows & recorded;
@@ -642,12 +759,20 @@ module mrt_update_pipe
   end
 
   // ================================================================ stage W
+  // The release selects carry the valid bit of the op, so they are reset
+  // with it.
   always_ff @(posedge clk) begin
     if (reset) begin
       w_valid <= 1'b0;
+      w_take_low <= '0;
+      w_take_high <= '0;
+      w_clear <= '0;
     end
     else begin
       w_valid <= u_valid;
+      w_take_low <= {OVERFLOW_ENTRIES{u_valid}} & (new_crossed ? entry_high : entry_low);
+      w_take_high <= {OVERFLOW_ENTRIES{u_valid}} & (new_crossed ? entry_after : entry_high);
+      w_clear <= {OVERFLOW_ENTRIES{u_valid & new_complete}} & entry_owner;
     end
   end
 
@@ -668,68 +793,60 @@ module mrt_update_pipe
     w_count <= new_count;
     w_base <= {new_block, new_index};
     w_base_mask <= new_mask;
-    w_owner <= entry_owner;
-    w_release_low <= new_crossed ? entry_high : entry_low;
-    w_release_high <= new_crossed ? entry_after : entry_high;
     w_window <= new_window;
-    w_fresh <= fresh;
+    w_map_low <= new_crossed ? map_high : map_low;
+    w_map_high <= new_crossed ? map_after : map_high;
   end
 
   // ---------------------------------------------------------------- overflow release
   // Bits of the transfer's entries for the two blocks that the new window
   // spans move into the window and leave their entries. Completion frees
-  // every entry of the transfer.
-  logic [OVERFLOW_ENTRIES-1:0]                  owner;
-  logic [OVERFLOW_ENTRIES-1:0]                  spans;
+  // every entry of the transfer. The window takes the bits from the maps
+  // registered in U, and the table is cleared by the same bits found in its
+  // current state.
   logic [OVERFLOW_ENTRIES-1:0][WINDOW_BITS-1:0] release_bits;
+  logic [OVERFLOW_ENTRIES-1:0]                  left_empty;
   logic [WINDOW_BITS-1:0]                       released;
 
   always_comb begin
-    released = '0;
     for (int entry = 0; entry < OVERFLOW_ENTRIES; entry++) begin
-      owner[entry] = w_valid & table_valid[entry] & w_owner[entry];
-      spans[entry] = owner[entry] & (w_release_low[entry] | w_release_high[entry]);
-      release_bits[entry] = '0;
-      if (owner[entry] && w_release_low[entry]) begin
-        release_bits[entry] = table_map[entry] & w_base_mask;
-      end
-      if (owner[entry] && w_release_high[entry]) begin
+      if (w_take_high[entry]) begin
         release_bits[entry] = table_map[entry] & ~w_base_mask;
+        left_empty[entry] = ~(|(table_map[entry] & w_base_mask));
       end
-      released = released | release_bits[entry];
-      release_mask[entry] = release_bits[entry];
-      clear_entry[entry] = owner[entry] & w_complete;
-      w_entry_free[entry] = owner[entry] & (w_complete | (spans[entry] & ~(|(table_map[entry] & ~release_bits[entry]))));
+      else if (w_take_low[entry]) begin
+        release_bits[entry] = table_map[entry] & w_base_mask;
+        left_empty[entry] = ~(|(table_map[entry] & ~w_base_mask));
+      end
+      else begin
+        release_bits[entry] = '0;
+        left_empty[entry] = 1'b0;
+      end
+      release_mask[entry] = release_bits[entry] & {WINDOW_BITS{table_valid[entry]}};
+      clear_entry[entry] = table_valid[entry] & w_clear[entry];
+      w_entry_free[entry] = table_valid[entry] & (w_clear[entry] | left_empty[entry]);
     end
   end
+
+  assign released = (w_map_low & w_base_mask) | (w_map_high & ~w_base_mask);
 
   // ---------------------------------------------------------------- carry
   // An op that took the previous op's result in U did not see the bits
-  // that the previous W added, so they are added here.
-  logic                     carry_valid;
-  logic [TRANSFER_BITS-1:0] carry_transfer;
-  logic [WINDOW_BITS-1:0]   carry_bits;
-  logic                     carry_use;
+  // that the previous W added. They join its window on the way into W when
+  // the transfer matches and the op does not open the transfer again.
+  logic                     carry_next;
+  logic [WINDOW_BITS-1:0]   w_carried_window;
   logic [WINDOW_BITS-1:0]   added;
   logic [WINDOW_BITS-1:0]   base_onehot;
 
-  assign carry_use = carry_valid & (carry_transfer == w_transfer) & ~w_fresh;
-  assign written_window = w_window | released | (carry_use ? carry_bits : '0);
+  assign carry_next = w_valid & (w_transfer == u_transfer) & ~fresh;
+
+  always_ff @(posedge clk) begin
+    w_carried_window <= new_window | (carry_next ? added : '0);
+  end
+
+  assign written_window = w_carried_window | released;
   assign added = written_window & ~w_window;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      carry_valid <= 1'b0;
-    end
-    else begin
-      carry_valid <= w_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    carry_transfer <= w_transfer;
-    carry_bits <= added;
-  end
 
   // ---------------------------------------------------------------- merge request
   // The run can go on when the bit at the new base was added here.
