@@ -274,10 +274,14 @@ pipelines in one cycle are served from pipeline 0 upwards, and free entries are
 taken from entry 0 upwards. A request left without an entry is NACKed in its
 event.
 
-Bits return to the window in W. W looks up the entries of its transfer for the
-two blocks that the written window spans, blk(new base) and blk(new base) + 1. It
-ORs the bits of them that lie inside the written window into the window and
-clears those bits from their entries. An op forwarded from U has not seen the bits
+Bits return to the window in W. U looks up the entries of its transfer for the
+two blocks that the written window spans, blk(new base) and blk(new base) + 1,
+and registers their maps, so that W builds the written window and its count
+from registers. Between U and W a map of the transfer changes only by the op's
+own record, which is never inside its new window, and by the op then in W,
+whose released bits reach this op through the carry below. W ORs the
+registered bits that lie inside the written window into the window and clears
+the same bits from the entries in their current state. An op forwarded from U has not seen the bits
 that the previous W released. W therefore keeps the bits that the previous W
 added, with their transfer, and ORs them in when the transfer matches. The write
 that completes a transfer clears all entries of that transfer.
