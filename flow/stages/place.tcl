@@ -45,8 +45,6 @@ set_case_analysis 0 [get_ports scan_en]
 log_step "setup repair"
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
-log_step "threshold swap"
-swap_failing_to_slvt $slvt_passes $slvt_share
 
 # ---------------------------------------------------------------- legalize
 log_step "legalize"
@@ -56,6 +54,13 @@ check_placement -verbose -report_file_name [stage_report 3_place_check_placement
 check_macros {fakeram7_128x64 R0 fakeram7_256x32 MY}
 global_connect
 check_supplies
+
+# ---------------------------------------------------------------- threshold swap
+# Legalization moves cells after the repair, so the swap comes last. An SLVT
+# cell has the footprint of its LVT twin, and the placement stays legal.
+log_step "threshold swap"
+estimate_parasitics -placement
+swap_failing_to_slvt $slvt_passes $slvt_share
 
 # ---------------------------------------------------------------- reports
 log_step "reports"
