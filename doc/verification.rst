@@ -79,7 +79,11 @@ Run                Checks                                                       
 +test=sprayer      Weighted picks, one path at weight 1 granted every cycle,    .
                    reload without a lost cycle, each feedback kind down to the
                    minimum, no enabled path, APB write and feedback on one
-                   path.
+                   path. On all 64 paths: write and read-back, grants with
+                   credit reloads (back to back, with request gaps and with
+                   grant backpressure), half the paths disabled, each
+                   feedback kind at four pairs of limits, and weights of 0
+                   to 3 with each kind followed by grants.
 +test=random       32 transfers of random length and generation in random       .
 +seed=2            order with duplicates, ack_ready and tx_grant_ready at 75%,
                    gaps in rx_valid, transmit traffic and feedback.
@@ -198,100 +202,99 @@ F4   Carry used without the transfer compare       back_to_back Transfer 331 (F4
 2.5 Surviving mutants
 ---------------------
 
-The mutants check of sign-off, as run in CI (``signoff run signoff/mrt.toml --only
-lock,design,bench,mutants``), caught 90% of its mutants with the bench before the
-checks of this section were added. The seven survivors are given in the following
-table with the mutant numbers of the check's list. A mutant is called equivalent
-here when no input sequence can change any output.
+Sign-off draws its own sample of mutants for each RTL. After the timing rework of
+the RTL, the mutants check (``signoff run signoff/mrt.toml --only
+lock,design,bench,mutants``) caught 25 of 30 mutants (83.3%, limit 85%) with a
+bench that did not yet check pslverr after an rst_n assertion or the path table
+after the last rst_n pulse of the resets run. Its ten
+survivors are given in the following table with the mutant numbers of that list.
+A mutant is called equivalent here when no input sequence can change any output.
 
-====== =========================== ================================================== ===========================
-Mutant Change                      Why it survives                                    Test added
-====== =========================== ================================================== ===========================
-1      mrt_window_ram.sv line 44,  Equivalent. A bank is never read and written in    None possible
-       ``!write`` stuck at 1, so a one cycle (slot rule, specification section 3).
-       write also loads            The depth select is used only by the op in M, and
-       select_high                 that op's read at the edge before has loaded it in
-                                   the design and in the mutant alike. A select
-                                   loaded by a write is loaded again by the next read
-                                   before it is used.
-3      mrt_sprayer.sv line 246,    Identical to the RTL, whose reset value is already Added to resets. Every path
-       the reset value of          0 (PATHi resets to 0x00010000), so no input can    enabled before the last
-       path[26].enabled stuck at 0 tell them apart. A lost reset of the same flop was rst_n pulse must read
-                                   not caught either, because no run enabled path 26  0x00010000 after it, which
-                                   before an rst_n pulse.                             catches the lost reset
-8      mrt_tracker.sv line 205,    Equivalent. Pipeline 2 takes bank 6's data in that None possible
-       read_lane stuck at 0 in     M cycle. Bank 2's held read data and depth select
-       memory[2].read_here, so     are loaded again by its own next read before M
-       bank 2 is also read when    uses them. A write to bank 2 in the same cycle
-       pipeline 2 reads bank 6     keeps its write enable and row. Only an extra
-                                   macro read remains.
-24     mrt_dispatch.sv line 243,   Only the order in which the two banks of a         None, left listed
-       tie term of take_second     pipeline are served changes. The slot rule still
-       stuck at 0, so the lower    stops the lower bank after three ops, so the upper
-       bank of a pipeline wins     bank is served a few cycles later. The interface
-       every tie                   specification (section 4.4) leaves the order of
-                                   ack events of different transfers free, and gives
-                                   no latency or rate per bank under contention. The
-                                   turns of specification section 5.5 are not a port
-                                   requirement.
-96     mrt_ack_merge.sv line 65,   It changes only which waiting pipeline is picked   None, left listed
-       ``|grant`` stuck at 1, so a after a cycle without a pick (a stalled ack output
-       cycle without a pick        or no result), and so the order of the events that
-       returns the round-robin     follow. The events of one transfer come from one
-       pointer to pipeline 0       result FIFO and keep their order. The order of ack
-                                   events of different transfers is free (interface
-                                   specification, section 4.4).
-103    mrt_dispatch.sv line 203,   Equivalent. Until init_done no bank has work.      None possible
-       init_done stuck at 1 in     rx_ready is held low, and the rx input stage, bank
-       bank_ready                  queues, merge queues and pipelines are empty from
-                                   the reset that started the sweep. No bank level
-                                   other than none exists, so no op is issued.
-109    mrt_apb_bridge.sv line 61,  The core answers well within that pclk cycle, in   Added to R6 in resets. A
-       acknowledge_synced stuck at about 6.6 ns, so normal accesses end with the      write whose access phase
-       1 in finish, so an access   right data, two pclk cycles early. The interface   comes more than 1 ns after
-       ends one pclk cycle after   specification gives the access length only as      rst_n falls must end with
-       its request rises           about six cycles.                                  pslverr, as interface
-                                                                                      section 8 requires
-====== =========================== ================================================== ===========================
+====== ============================= ================================================ ===========================
+Mutant Change                        Why it survives                                  Test added
+====== ============================= ================================================ ===========================
+1      mrt_window_ram.sv line 44,    Equivalent. A bank is never read and written in  None possible
+       ``!write`` stuck at 1, so a   one cycle (slot rule, specification section 3).
+       write also loads              The depth select is used only by the op in M,
+       select_high                   and that op's read at the edge before has loaded
+                                     it in the design and in the mutant alike.
+9      mrt_tracker.sv line 205,      Equivalent. Bank 2's held read data and depth    None possible
+       read_lane stuck at 0          select are loaded again by its own next read
+                                     before M uses them. Only an extra macro read
+                                     remains.
+10     mrt_clock_gate.sv line 19,    Not equivalent. The credit registers then load   Sprayer sweep with every
+       ``enable | reset`` stuck at   in every cycle, and their D path does not hold   path enabled at weights 2
+       1 in the credit gate of       the value. A path that is not picked while       to 5, grants against the
+       path 39                       others have credit counts down by one each       model
+                                     cycle, and it reloads in idle cycles, so its
+                                     share of the grants changes. No run enabled
+                                     path 39 with a weight above 1.
+21     mrt_overflow_table.sv line    Bit 2 of the count is reached only when four     None yet, open
+       211, bit 2 of the grant       pipelines allocate in one cycle. Arrivals reach
+       count stuck at 0              U one per cycle unless bank queues hold them,
+                                     and no case lines up four new-block arrivals.
+29     mrt_sprayer.sv line 369,      Probably equivalent. The match changes the       Sprayer sweep: weights 0
+       loss and timeout match stuck  result only where no other item matches, which   to 3 on every path, each
+       at 1 for has_weight of path   is kind 4 to 7. The table clock of a path runs   kind, then grants. Still
+       47                            only for an APB write or a word of kind 0 to 3,  survives
+                                     so that branch is never loaded.
+96     mrt_sprayer.sv line 411,      No run wrote path 18 and read it back with a     Sprayer sweep: every path
+       enable_write[18] stuck at 0   value other than its reset value                 written and read back
+97     mrt_sprayer.sv line 359,      Probably equivalent, as for mutant 29. Loss      Sprayer sweep: every kind
+       clean match stuck at 1 for    and timeout words on every path leave the        on every path. Still
+       the weight of path 47         weights as the model has them, so the stuck      survives
+                                     match does not override a true one, and kinds 4
+                                     to 7 never clock the table.
+98     mrt_ack_merge.sv line 65,     Changes only which waiting pipeline is picked    None, left listed
+       ``|grant`` stuck at 1         after a cycle without a pick. The order of ack
+                                     events of different transfers is free
+                                     (interface specification, section 4.4).
+103    mrt_sprayer.sv line 351,      The ECN clamp was never reached on path 31. It   Sprayer sweep: ECN near
+       weight_minimum[4] stuck at 1  needs a weight below about 8/7 of a minimum      the minimum on every path
+       in the clamp of path 31       whose bit 4 is clear.                            at four minimums
+106    mrt_sprayer.sv line 428,      No run enabled path 27 with a weight above 1, so Sprayer sweep with every
+       reload branch taken in every  the wrong credit after a reload did not show     path enabled at weights 2
+       credit load of path 27                                                         to 5
+====== ============================= ================================================ ===========================
 
-Mutants 24 and 96 change only arbitration orders that the interface specification
-leaves free. A check of those orders would test the implementation rather than the
-ports, and it could fail on a later RTL that keeps the port behaviour but
-arbitrates in another order, so both stay as survivors.
+Each path of the sprayer holds its own feedback and credit logic, so a mutant can
+land on any path index. The sprayer run therefore drives every case on all 64
+paths. Every path is written with random entropy and read back, and grants are
+compared with the model back to back, with request gaps of 30% and with
+tx_grant_ready at 50%, first with every path enabled and then with each half
+disabled. Feedback of each kind is then sent to every path at the four pairs of
+limits in the following table, whose minimums set and clear each of bits 0 to 6,
+and every weight is read back.
 
-Each mutant was switched on by a plusarg in a copy of the RTL outside the
-repository, one at a time. For mutant 3 the copy drops the reset of path 26's
-enable, because the stated change leaves the RTL as it is. The copy and the bench
-were built with Verilator 5.046 outside sign-off, and every mutant ran all eleven
-runs. A wrapper, also outside the repository, hashed every output port in
-every clk and pclk cycle. Each hash was compared with that of the same copy with
-no mutant on, which passed all eleven runs. The results are given in the following
-table.
+======= ======= =================================================================
+Minimum Maximum Weights written before the feedback word
+======= ======= =================================================================
+0x01    0xF0    Below and at or above the maximum (clean), near and above the
+0x55    0xAA    minimum (ECN), near and above twice the minimum (loss and
+0x2A    0x55    timeout), anywhere (kinds 4 to 7)
+0x83    0xFF
+======= ======= =================================================================
 
-====== =========== ========================================================== =============================
-Mutant Runs failed First failure                                              Outputs against no mutant
-====== =========== ========================================================== =============================
-1      None        .                                                          Identical in all eleven runs
-3      resets      cycle 54612 tx_req_ready high in reset or initialization,  .
-                   because path 26 stays enabled at the end of the sweep.
-                   Then rst_n after APB steps: STATUS no_path 0, expected 1,
-                   and PATH26 reads 01010000, expected 00010000
-8      None        .                                                          Identical in all eleven runs
-24     None        .                                                          Differ in workload,
-                                                                              completion, backpressure,
-                                                                              resets and random.
-                                                                              sustained_mfps stays 1,062.7
-96     None        .                                                          Differ in overflow,
-                                                                              completion, backpressure,
-                                                                              resets and random
-103    None        .                                                          Identical in all eleven runs
-109    resets      R6 step 1: rst_n fell 10.6 ns before the access phase,     .
-                   write ended without pslverr. Steps 2 and 3 (5.7 and 3.2 ns
-                   before) fail the same way
-====== =========== ========================================================== =============================
+Last, every path is written with a weight of 0 to 3 at limits of 1 and 2, then 2
+and 3, gets one word of each kind in turn, and 120 grants with request gaps
+follow each kind.
 
-The identical outputs of mutants 1, 8 and 103 agree with the reasoning above but do
-not prove it. The mutants check has not been run again with the new checks.
+The mutants check was run again with this bench (``signoff run signoff/mrt.toml
+--only lock,design,bench,mutants -j 4``). The bench passed, and the results are
+given in the following table. Mutants 10, 96, 103 and 106 are caught. The
+reasoning for mutants 29 and 97 rests on the observed verdicts and the gating of
+the table clock. The mutated netlist was not inspected to confirm how a stuck
+match combines with a true one.
+
+===================== ==================== ============================
+Item                  Result               Survivors
+===================== ==================== ============================
+all                   26 of 30, 86.7%      1, 9, 21, 29
+control               18 of 20, 90.0%      97, 98
+===================== ==================== ============================
+
+No case with four pipelines allocating in one cycle has been written, so mutant
+21 stays open.
 
 3. Murphi models
 ================
@@ -453,9 +456,9 @@ checkout to GDS and runs the command and the project scripts.
 
 The eleven runs of section 2, with the checks of section 2.5, pass at
 ``UPDATE_PIPES`` = 4 under ``signoff run signoff/mrt.toml --only
-lock,design,bench -j 2``, with the figures in the following table. Coverage,
-mutants and gate-level simulation were not part of that run, and the block is not
-signed off. The results of the Murphi models are those
+lock,design,bench,mutants -j 4``, with the figures in the following table. The
+mutants results are those of section 2.5. Coverage and gate-level simulation
+were not part of that run, and the block is not signed off. The results of the Murphi models are those
 of section 3.3. Misses stand in ``tb/pending`` and ``signoff/pending`` with their
 figures until they are closed, and the bench has none.
 
@@ -465,5 +468,5 @@ Figure                  Value       Run
 ack_latency_cycles      7           latency
 sustained_mfps          1,062.7     workload
 one_bank_mfps           531.3       one_bank
-Simulation of all runs  2.4 s       All
+Simulation of all runs  9.5 s       All
 ======================= =========== ========

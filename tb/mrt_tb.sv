@@ -2365,6 +2365,76 @@ module mrt_tb;
     wait_tx_idle();
   endtask
 
+  // Every path has its own copy of the feedback and credit logic, so the
+  // sweeps below drive each case on all 64 paths.
+  task automatic sweep_feedback(int kinds[$], int low, int high, string label);
+    for (int p = 0; p < PATHS; p++)
+      path_write(p, 16'(random32()), low + random_below(high - low + 1), spray_states[0].enable[p]);
+    for (int p = 0; p < PATHS; p++) fb_queue.push_back(feedback_word(p, kinds[p % kinds.size()]));
+    wait_tx_idle();
+    check_paths(label);
+  endtask
+
+  task automatic sweep_grants(int count, int gap_percent, int ready_percent);
+    tx_gap_percent = gap_percent;
+    grant_mode     = ready_percent < 100 ? 1 : 0;
+    grant_percent  = ready_percent;
+    for (int i = 0; i < count; i++) tx_queue.push_back(48'({random32(), random32()}));
+    wait_tx_idle();
+    tx_gap_percent = 0;
+    grant_mode     = 0;
+  endtask
+
+  task automatic sweep_paths();
+    int minimum;
+    int maximum;
+    int limits [4][2] = '{'{8'h01, 8'hF0}, '{8'h55, 8'hAA}, '{8'h2A, 8'h55}, '{8'h83, 8'hFF}};
+
+    // registers and credits
+    limits_write(32'h0000_FF01);
+    for (int p = 0; p < PATHS; p++) path_write(p, 16'(random32()), 2 + random_below(4), 1);
+    check_paths("every path enabled");
+    sweep_grants(300, 0, 100);
+    sweep_grants(300, 30, 100);
+    sweep_grants(200, 0, 50);
+
+    // half the paths disabled
+    for (int half = 0; half < 2; half++) begin
+      for (int p = 0; p < PATHS; p++)
+        path_write(p, 16'(random32()), 1 + random_below(3), p % 2 == half);
+      check_paths($sformatf("paths of parity %0d enabled", half));
+      sweep_grants(150, 20, 100);
+    end
+
+    // feedback at four pairs of limits
+    foreach (limits[i]) begin
+      minimum = limits[i][0];
+      maximum = limits[i][1];
+      limits_write({16'd0, 8'(maximum), 8'(minimum)});
+      sweep_feedback('{0}, 0, maximum - 1, $sformatf("clean below maximum %0d", maximum));
+      sweep_feedback('{0}, maximum, 255, $sformatf("clean at maximum %0d", maximum));
+      sweep_feedback('{1}, 0, minimum + minimum / 7 + 1, $sformatf("ECN near minimum %0d", minimum));
+      sweep_feedback('{1}, minimum, 255, $sformatf("ECN above minimum %0d", minimum));
+      sweep_feedback('{2, 3}, 0, minimum < 127 ? 2 * minimum + 1 : 255, $sformatf("halving near minimum %0d", minimum));
+      if (minimum < 127)
+        sweep_feedback('{3, 2}, 2 * minimum, 255, $sformatf("halving above minimum %0d", minimum));
+      sweep_feedback('{4, 5, 6, 7}, 0, 255, "feedback of no kind");
+    end
+
+    // Weights of 0 to 3 make the credit flags of every path count, and the
+    // grants that follow are compared with the model.
+    for (int i = 0; i < 2; i++) begin
+      limits_write({16'd0, 8'(2 + i), 8'(1 + i)});
+      for (int kind = 0; kind < 8; kind++) begin
+        for (int p = 0; p < PATHS; p++) path_write(p, 16'(random32()), (p + kind) % 4, 1);
+        for (int p = 0; p < PATHS; p++) fb_queue.push_back(feedback_word(p, kind));
+        wait_tx_idle();
+        sweep_grants(120, 20, 100);
+        check_paths($sformatf("kind %0d on weights 0 to 3", kind));
+      end
+    end
+  endtask
+
   task automatic test_sprayer();
     bit [31:0] data;
     int        enabled [8] = '{0, 1, 2, 5, 17, 33, 40, 63};
@@ -2498,6 +2568,9 @@ module mrt_tb;
     wait_tx_idle();
     check_paths("feedback with requests");
 
+    // every path
+    sweep_paths();
+
     // tx_enable cleared
     reg_write(ADDR_CONTROL, 32'h1);
     tx_queue.push_back(48'h0F0F_0F0F_0F0F);
@@ -2584,6 +2657,7 @@ module mrt_tb;
     $display("mrt_tb: test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
     if (test_name == "resets") watchdog_cycles = 150000;
+    if (test_name == "sprayer") watchdog_cycles = 700000;
     wait_core_ready();
     case (test_name)
       "latency":      test_latency();
