@@ -15,7 +15,7 @@ port, delivered as a hard macro. The NIC holds two instances, one per port. Each
 instance has its own clocks, resets, APB port and scan chains, and the two share
 nothing.
 
-The die is 246.6 x 166.1 um after trial synthesis, with 464 signal pins and its
+The die is 254.3 x 171.2 um after trial synthesis, with 464 signal pins and its
 supply on M9 straps (specification, sections 9 and 11). The outline is not fixed
 until RTL freeze, and the abstract may change size before then.
 

@@ -41,7 +41,7 @@ Sustained arrival rate At least 531 M fragments/s               Section 13.4
 Update pipelines       UPDATE_PIPES = 4 (4 to 8 allowed)        Section 3, trial synthesis
 SRAM macros            16 fakeram7_128x64 and 8 fakeram7_256x32 Section 4
 Placed instances       About 50,000                             Requirement, not met (9.1)
-Core                   242.2 x 161.7 um at 52% utilization      Trial synthesis, not frozen (9.1)
+Core                   250.0 x 166.9 um at 52% utilization      Trial synthesis, not frozen (9.1)
 SLVT share             At most 35% of cells                     Requirement
 ====================== ======================================== ==================================
 
@@ -491,15 +491,15 @@ Pipelines Cells     Flops with scan twin
 8         133,388   16,743
 ========= ========= ====================
 
-Each pipeline adds about 11,600 cells, so even 4 pipelines leave the block
-well above the target of about 50,000 placed instances, which is not met. At 4
-pipelines the cells cover 11,749.1 um2 with scan flops. The core is (8,587.4 +
-11,749.1) / 0.52 = 39,108 um2, which at 1.5:1 and rounded to whole sites and
-rows is 242.2 x 161.7 um (52.3% utilization). A margin of 2.16 um (eight rows)
-on each side holds the pins and their buffers, which gives a die of 246.6 x
-166.1 um. The region and tile sizes below were derived from the plan's
-estimate. The flow sets them from the core with the same shares
-(``flow/mrt/floorplan.tcl``).
+Each pipeline adds about 11,600 cells, so even 4 pipelines leave the block well
+above the target of about 50,000 placed instances, which is not met. The RTL
+pipelined for timing (run P5) synthesizes to 93,841 cells, which cover 13,080.7
+um2 with scan flops. The core is (8,587.4 + 13,080.7) / 0.52 = 41,670 um2, which
+at 1.5:1 and rounded to whole sites and rows is 250.0 x 166.9 um (52.4%
+utilization). A margin of 2.16 um (eight rows) on each side holds the pins and
+their buffers, which gives a die of 254.3 x 171.2 um. The region and tile sizes
+below were derived from the plan's estimate. The flow sets them from the core
+with the same shares (``flow/mrt/floorplan.tcl``).
 
 9.2 Regions
 -----------

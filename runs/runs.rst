@@ -26,4 +26,6 @@ P2    ab6d7ec, sprayer region   placement   -281.7    -559.4      .        .    
 P3    ab6d7ec, sprayer region   legalizing  -382.8    -825.3      .        .        .   .             place_p2.rst
       with its group            failed
 P4    07a8bc3                   placement   -168.7    -206.1      +1.4     .        .   59.9%         place_p4.rst
+P5    b5afc9b RTL, 07a8bc3 flow placement   -6.1      -0.03       +8.1     .        .   57.5%         place_p5.rst
+P6    d70da8c                   placement   +1.5      0.0         +6.1     .        .   57.5%         place_p6.rst
 ===== ========================= =========== ========= =========== ======== ======== === ============= =================
