@@ -338,15 +338,22 @@ tree.
 6. Sprayer
 ==========
 
-The sprayer sits in the east column beside the transmit ports. Its path table
+The sprayer is planned for the east column beside the transmit ports. Placement
+puts it west of the tile rows, near the feedback pins and the control strip, and
+a region holding it in the east column made its paths longer (runs P2 and P3).
+Its path table
 holds, for each of the 64 paths, an entropy (16 bits), a weight (8 bits), an
 enable and a credit (8 bits). The selection and weight rules are given in the
 interface specification, section 5.
 
 The pick is a one-cycle loop from the pointer. A second find-next-set over the
 enabled paths runs beside the first and supplies the pick in a reload cycle, so a
-reload costs no cycle. The grant is valid two cycles after its request transfer,
-and a stalled grant stops requests through ``tx_req_ready``.
+reload costs no cycle. The path for the next request is prepared a cycle ahead
+and held in a register, for a pick, a reload and no pick alike, and the request
+of the cycle selects among them, so the entropy mux and the credit updates start
+from registers. Each path computes its own feedback result. The grant is valid
+two cycles after its request transfer, and a stalled grant stops requests
+through ``tx_req_ready``.
 
 Feedback words enter at the west edge. They are registered there and cross the
 die to the sprayer in the next cycle, because the 450 ps input budget leaves too
@@ -367,6 +374,12 @@ The pclk side ends an access at once with ``pslverr`` only when ``core_ready`` i
 0. When the acknowledge of the previous access is still 1, it holds ``pready`` low
 until that acknowledge falls and then starts the access, so back-to-back accesses
 succeed.
+
+Each 32-bit counter is kept as two 16-bit halves. The carry out of the lower half
+is registered and added to the upper half in the next cycle, and a read adds a
+carry still in flight, so the value read is exact. The path-table write strobe is
+raised in the decode cycle of an access, so the table's write lands on the same
+edge as every other register write.
 
 8. Clocks, resets and modes
 ===========================
