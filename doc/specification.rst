@@ -231,8 +231,11 @@ that M has prepared.
 
 The U loop holds no carry chain and no wide compare. It consists of the forward
 mux, the bit set, the run search, the first-zero index, the block select and the
-clear. The consumed-bit mask of the previous U is registered, and U corrects the
-class from M by it as in the following table.
+clear. The previous U registers, for the op behind it, whether its run consumed
+that op's position and that op's window bit, both found beside the search by
+range checks. U corrects the class from M by them as in the following table.
+Completion is checked beside the search, against a count candidate that M
+prepares, instead of after the first-zero index.
 
 ========== ================== =============================== ======================================
 Class in M Distance from base Position consumed by previous U Outcome in U
@@ -713,8 +716,11 @@ Macro clock to read data, 218 ps with 10% derate                   -240
 Left for logic and wire, before the 5% derate ((880 - 240) / 1.05) 610
 ================================================================== ====
 
-These 610 ps cover the depth mux, the forward mux, the 16-bit subtract, the class
-compares and the wire from the far macro of the tile, about 45 um. The address
+These 610 ps cover the depth mux, the forward mux, the class compares and the
+wire from the far macro of the tile, about 45 um. The forward and follow compares
+are made in R and registered, and the classes compare the base block with
+sequence blocks that R has already stepped down, so no subtractor follows the
+read. The address
 path into the macros has 941 - 28 - 50 = 863 ps less its clock-to-output and is
 not critical.
 
