@@ -29,3 +29,6 @@ P4    07a8bc3                   placement   -168.7    -206.1      +1.4     .    
 P5    b5afc9b RTL, 07a8bc3 flow placement   -6.1      -0.03       +8.1     .        .   57.5%         place_p5.rst
 P6    d70da8c                   placement   +1.5      0.0         +6.1     .        .   57.5%         place_p6.rst
 ===== ========================= =========== ========= =========== ======== ======== === ============= =================
+
+The function runs are recorded in ``function_b1.rst`` (bench, mutants and
+Murphi models on the final RTL).
