@@ -7,7 +7,7 @@ THREADS ?= 8
 SIGNOFF ?= signoff
 CONFIG  := signoff/mrt.toml
 
-.PHONY: all ci bench mutants early checks model signoff clean
+.PHONY: all ci bench mutants early checks final_checks scan_shift reset_xcheck clock_tree model signoff clean
 
 all: place
 
@@ -26,6 +26,37 @@ early: place
 
 checks: place
 	sh scripts/check_all.sh
+
+# ---------------------------------------------------------------- final design
+# The sign-off run and the project's own scripts all run, and the target
+# fails afterwards if any of them failed.
+final_checks: finish scan_shift reset_xcheck clock_tree
+	sh scripts/check_all.sh final
+
+# Each simulation is also run on a copy of the netlist with a fault put in,
+# and must report it.
+scan_shift: finish
+	python3 scripts/scan_shift.py build/mrt/6_final.v build/mrt/scan_chains.txt
+	python3 scripts/scan_shift.py build/mrt/6_final.v build/mrt/scan_chains.txt \
+	  --corrupt swap --workdir build/gatesim/scan_shift_swap | grep -E 'FAIL: scan_shift: [0-9]+ chain or list errors'
+
+# One extraction serves both corners, since ASAP7 has one set of rules. The
+# placed database has no tree and must fail.
+clock_tree: finish
+	MRT_THREADS=2 sh scripts/check_clock_tree.sh build/mrt/6_final.odb build/mrt/6_final.spef build/mrt/6_final.spef
+	MRT_THREADS=2 MRT_BUILD_DIR=build/mrt/clock_bad sh scripts/check_clock_tree.sh build/mrt/3_place.odb 2>&1 \
+	  | grep 'FAIL: check_clock_tree: skew'
+
+reset_xcheck: finish
+	python3 scripts/reset_xcheck.py build/mrt/6_final.v
+	python3 scripts/reset_xcheck.py build/mrt/6_final.v \
+	  --corrupt reset --workdir build/gatesim/reset_xcheck_corrupt | grep -E 'FAIL: reset_xcheck: [0-9]+ errors'
+
+signoff: gds views
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) -k final_checks || status=1; \
+	exit $$status
 
 # ---------------------------------------------------------------- continuous integration
 ci: mutants place early checks

@@ -26,12 +26,19 @@ export MRT_RTL_FILES MRT_SDC_FILES MRT_THREADS
 export MRT_BUILD_DIR    := $(MRT_BUILD)
 export MRT_PLATFORM_DIR := $(MRT_PLATFORM)
 
-.PHONY: platform synth floorplan place layout_picture mrt_force
+.PHONY: platform synth floorplan place cts global_route detail_route eco finish gds views layout_picture mrt_force
 
 platform:       $(MRT_PLATFORM).done
 synth:          $(MRT_BUILD)/1_synth.v
 floorplan:      $(MRT_BUILD)/2_floorplan.odb
 place:          $(MRT_BUILD)/3_place.odb
+cts:            $(MRT_BUILD)/4_cts.odb
+global_route:   $(MRT_BUILD)/5_1_grt.odb
+detail_route:   $(MRT_BUILD)/5_2_route.odb
+eco:            $(MRT_BUILD)/5_3_eco.odb
+finish:         $(MRT_BUILD)/6_final.odb
+gds:            $(MRT_BUILD)/6_final.gds
+views:          $(MRT_BUILD)/views/mrt_SS.lib $(MRT_BUILD)/views/mrt_FF.lib
 layout_picture: $(MRT_BUILD)/layout.png
 
 # ---------------------------------------------------------------- helpers
@@ -85,6 +92,53 @@ $(MRT_STAMPS)/place.sum: mrt_force $(MRT_BUILD)/2_floorplan.odb
 $(MRT_BUILD)/3_place.odb: $(MRT_STAMPS)/place.sum
 	$(call mrt_run,3_place,$(OPENROAD) -no_init -no_splash -exit flow/stages/place.tcl)
 
+# ---------------------------------------------------------------- clock tree
+$(MRT_STAMPS)/cts.sum: mrt_force $(MRT_BUILD)/3_place.odb
+	$(call mrt_stamp,$(MRT_BUILD)/3_place.odb $(MRT_SDC) flow/stages/cts.tcl flow/mrt/clock.tcl $(MRT_SETUP) $(MRT_FLOW_LIB) $(MRT_PLATFORM).done,$(MRT_OVERRIDES))
+
+$(MRT_BUILD)/4_cts.odb: $(MRT_STAMPS)/cts.sum
+	$(call mrt_run,4_cts,$(OPENROAD) -no_init -no_splash -exit flow/stages/cts.tcl)
+
+# ---------------------------------------------------------------- routing
+$(MRT_STAMPS)/global_route.sum: mrt_force $(MRT_BUILD)/4_cts.odb
+	$(call mrt_stamp,$(MRT_BUILD)/4_cts.odb $(MRT_SDC) flow/stages/global_route.tcl $(MRT_SETUP) $(MRT_FLOW_LIB) $(MRT_PLATFORM).done,$(MRT_OVERRIDES))
+
+$(MRT_BUILD)/5_1_grt.odb: $(MRT_STAMPS)/global_route.sum
+	$(call mrt_run,5_1_grt,$(OPENROAD) -no_init -no_splash -exit flow/stages/global_route.tcl)
+
+$(MRT_STAMPS)/detail_route.sum: mrt_force $(MRT_BUILD)/5_1_grt.odb
+	$(call mrt_stamp,$(MRT_BUILD)/5_1_grt.odb $(MRT_SDC) flow/stages/detail_route.tcl $(MRT_SETUP) $(MRT_FLOW_LIB) $(MRT_PLATFORM).done,$(MRT_OVERRIDES))
+
+$(MRT_BUILD)/5_2_route.odb: $(MRT_STAMPS)/detail_route.sum
+	$(call mrt_run,5_2_route,$(OPENROAD) -no_init -no_splash -exit flow/stages/detail_route.tcl)
+
+# ---------------------------------------------------------------- ECO on the routed database
+$(MRT_STAMPS)/eco.sum: mrt_force $(MRT_BUILD)/5_2_route.odb
+	$(call mrt_stamp,$(MRT_BUILD)/5_2_route.odb $(MRT_SDC) flow/stages/eco.tcl $(MRT_SETUP) $(MRT_FLOW_LIB) $(MRT_PLATFORM).done,$(MRT_OVERRIDES))
+
+$(MRT_BUILD)/5_3_eco.odb: $(MRT_STAMPS)/eco.sum
+	$(call mrt_run,5_3_eco,$(OPENROAD) -no_init -no_splash -exit flow/stages/eco.tcl)
+
+# ---------------------------------------------------------------- final database, GDS and views
+$(MRT_STAMPS)/finish.sum: mrt_force $(MRT_BUILD)/5_3_eco.odb
+	$(call mrt_stamp,$(MRT_BUILD)/5_3_eco.odb $(MRT_SDC) flow/stages/finish.tcl $(MRT_SETUP) $(MRT_FLOW_LIB) $(MRT_PLATFORM).done,$(MRT_OVERRIDES))
+
+$(MRT_BUILD)/6_final.odb: $(MRT_STAMPS)/finish.sum
+	$(call mrt_run,6_finish,$(OPENROAD) -no_init -no_splash -exit flow/stages/finish.tcl)
+
+$(MRT_BUILD)/6_final.gds: $(MRT_BUILD)/6_final.odb flow/stages/gds.sh
+	$(call mrt_run,6_gds,sh flow/stages/gds.sh)
+
+$(MRT_BUILD)/views/mrt_SS.lib: $(MRT_BUILD)/6_final.odb flow/stages/views.tcl
+	$(call mrt_run,6_views_slow,env MRT_VIEW_CORNER=slow $(OPENROAD) -no_init -no_splash -exit flow/stages/views.tcl)
+
+$(MRT_BUILD)/views/mrt_FF.lib: $(MRT_BUILD)/6_final.odb flow/stages/views.tcl
+	$(call mrt_run,6_views_fast,env MRT_VIEW_CORNER=fast $(OPENROAD) -no_init -no_splash -exit flow/stages/views.tcl)
+
 # ---------------------------------------------------------------- picture
 $(MRT_BUILD)/layout.png: $(MRT_BUILD)/3_place.odb scripts/layout_picture.py
 	$(OPENROAD) -python -exit -no_splash scripts/layout_picture.py -- $< $@
+
+# Detailed routing of the flat block takes hours.
+$(MRT_BUILD)/5_2_route.odb: MRT_TIMEOUT = 18000
+$(MRT_BUILD)/5_3_eco.odb:   MRT_TIMEOUT = 10800

@@ -1,16 +1,25 @@
 #!/bin/sh
 # ============================================================================
-# check_all.sh : project checks of the placed mrt, with their bad inputs
+# check_all.sh : project checks of mrt, with their bad inputs
 # ============================================================================
 
 set -u
 status=0
 
+# Stage
+# The placed database by default, the final one with 'final'.
+stage=${1:-place}
+case $stage in
+  place) netlist=build/mrt/3_place.v; database=build/mrt/3_place.odb ;;
+  final) netlist=build/mrt/6_final.v; database=build/mrt/6_final.odb ;;
+  *)     echo "usage: check_all.sh [place|final]" >&2; exit 2 ;;
+esac
+
 pass() { echo "PASS: $1"; }
 fail() { echo "FAIL: $1"; status=1; }
 
 # ---------------------------------------------------------------- withdrawn shape
-if tclsh scripts/check_withdrawn.tcl build/platform/asap7 build/mrt/1_synth.v build/mrt/3_place.v; then
+if tclsh scripts/check_withdrawn.tcl build/platform/asap7 build/mrt/1_synth.v $netlist; then
   pass "no withdrawn shape in the netlists and the platform copy"
 else
   fail "withdrawn shape check"
@@ -22,10 +31,10 @@ else
 fi
 
 # ---------------------------------------------------------------- Vt mix
-if python3 scripts/check_vt_mix.py build/mrt/3_place.v; then
-  pass "Vt mix of the placed netlist"
+if python3 scripts/check_vt_mix.py $netlist; then
+  pass "Vt mix of $netlist"
 else
-  fail "Vt mix of the placed netlist"
+  fail "Vt mix of $netlist"
 fi
 if python3 scripts/check_vt_mix.py tests/cases/slvt_heavy.v 2>&1 | grep -q 'FAIL: check_vt_mix: SLVT'; then
   pass "Vt mix check fails on tests/cases/slvt_heavy.v"
@@ -34,10 +43,10 @@ else
 fi
 
 # ---------------------------------------------------------------- floorplan and scan targets
-if openroad -python -exit -no_splash scripts/check_floorplan.py -- --odb build/mrt/3_place.odb --start-odb build/mrt/2_floorplan.odb; then
-  pass "floorplan and scan targets of the placed database"
+if openroad -python -exit -no_splash scripts/check_floorplan.py -- --odb $database --start-odb build/mrt/2_floorplan.odb; then
+  pass "floorplan and scan targets of $database"
 else
-  fail "floorplan and scan targets of the placed database"
+  fail "floorplan and scan targets of $database"
 fi
 lefs="build/platform/asap7/lef/asap7_tech_1x_201209.lef build/platform/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef build/platform/asap7/lef/fakeram7_128x64.lef build/platform/asap7/lef/fakeram7_256x32.lef"
 if openroad -python -exit -no_splash scripts/check_floorplan.py -- --def tests/cases/floorplan_bad.def --lef $lefs >/dev/null 2>&1; then

@@ -22,9 +22,11 @@ set_cell_limits
 # ---------------------------------------------------------------- global placement
 log_step "global placement"
 # A first pass without pins lets the pins follow their logic along each edge.
+# The second is also routability driven, because the timing-driven placement
+# alone left 108,000 horizontal overflows at global route (run R1).
 global_placement -skip_io -density $place_density
 source [file join $design_root flow mrt pins.tcl]
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 
 # ---------------------------------------------------------------- scan chains
 log_step "scan chains"

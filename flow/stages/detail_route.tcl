@@ -1,0 +1,43 @@
+# ============================================================================
+# detail_route.tcl : detailed routing on M2 to M7
+# ============================================================================
+
+source [file join [file dirname [info script]] .. mrt setup.tcl]
+source [file join $design_root flow lib libraries.tcl]
+source [file join $design_root flow lib util.tcl]
+set_thread_count $thread_count
+file mkdir $report_dir
+
+# ---------------------------------------------------------------- design
+log_step "design"
+suppress_message STA 1212
+read_technology
+read_libraries $corner_names
+read_db [file join $build_dir 5_1_grt.odb]
+set ::clock_tree_built 1
+read_constraints $sdc_files
+set_parasitics
+
+# ---------------------------------------------------------------- route
+log_step "detailed route"
+if {![grt::have_routes]} {
+  error "5_1_grt.odb holds no global routes"
+}
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
+# The search for a clean route is cut off after ten passes, since global
+# routing left overflow and later passes would not end within the session.
+detailed_route \
+  -droute_end_iter         10 \
+  -output_drc              [stage_report 5_2_route_drc.rpt] \
+  -bottom_routing_layer    $min_signal_layer \
+  -top_routing_layer       $max_signal_layer \
+  -drc_report_iter_step    5 \
+  -verbose                 1
+
+# ASAP7's technology LEF has no antenna rules, so the check finds nothing to
+# repair and stands only as a record.
+check_antennas -report_file [stage_report 5_2_route_antennas.rpt]
+
+# ---------------------------------------------------------------- reports
+log_step "reports"
+write_db [file join $build_dir 5_2_route.odb]

@@ -1,0 +1,59 @@
+# ============================================================================
+# finish.tcl : fill, final database, netlist and parasitics
+# ============================================================================
+
+source [file join [file dirname [info script]] .. mrt setup.tcl]
+source [file join $design_root flow lib libraries.tcl]
+source [file join $design_root flow lib util.tcl]
+set_thread_count $thread_count
+file mkdir $report_dir
+
+# ---------------------------------------------------------------- design
+log_step "design"
+suppress_message STA 1212
+read_technology
+read_libraries $corner_names
+read_db [file join $build_dir 5_3_eco.odb]
+set ::clock_tree_built 1
+read_constraints $sdc_files
+set_parasitics
+
+# ---------------------------------------------------------------- fill
+# Plain fillers only: decap cells put in after routing can break spacing to
+# the wires already drawn.
+log_step "fill"
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose -report_file_name [stage_report 6_final_check_placement.rpt]
+global_connect
+check_supplies
+if {![design_is_routed]} {
+  error "the design has unrouted nets"
+}
+
+# ---------------------------------------------------------------- final database
+# The database and DEF are written ahead of the extraction, which drops the
+# router's patches.
+log_step "write"
+write_db  [file join $build_dir 6_final.odb]
+write_def [file join $build_dir 6_final.def]
+set physical_only {}
+foreach master {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} {
+  lappend physical_only $master
+}
+write_verilog -remove_cells $physical_only [file join $build_dir 6_final.v]
+
+# ---------------------------------------------------------------- parasitics
+# ASAP7 has one set of extraction rules, so one SPEF serves both corners.
+log_step "extraction"
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+write_spef [file join $build_dir 6_final.spef]
+foreach corner $corner_names {
+  read_spef -corner $corner [file join $build_dir 6_final.spef]
+}
+
+# ---------------------------------------------------------------- reports
+log_step "reports"
+report_clock_skew -digits 1
+write_timing_reports 6_final
+design_area_report 6_final
