@@ -3,8 +3,10 @@
 # ============================================================================
 
 # Run with: openroad -python -exit scripts/layout_picture.py -- ODB PNG [--width N]
+#           [--congestion GLOBAL_ROUTE_REPORT]
 
 import argparse
+import re
 import struct
 import sys
 import zlib
@@ -36,6 +38,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("odb_file")
 parser.add_argument("png_file")
 parser.add_argument("--width", type=int, default=1200)
+parser.add_argument("--congestion", help="congestion report of the global router, drawn over the cells")
 argv = sys.argv[1:]
 if "--" in argv:
     argv = argv[argv.index("--") + 1:]
@@ -139,6 +142,30 @@ for inst in macros:
         paint(odb.Rect(box.xMax() - edge, box.yMin(), box.xMax(), box.yMax()), MACRO_PINS)
     else:
         paint(odb.Rect(box.xMin(), box.yMin(), box.xMin() + edge, box.yMax()), MACRO_PINS)
+
+# ---------------------------------------------------------------- congestion
+# Each gcell with overflow is drawn from orange (1 track) to dark red (10 and
+# more), horizontal and vertical summed, over cells shown in grey.
+if args.congestion:
+    entry = re.compile(r"overflow:(\d+)\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)")
+    with open(args.congestion) as stream:
+        text = stream.read()
+    overflow = {}
+    for match in entry.finditer(text):
+        key = tuple(float(value) for value in match.groups()[1:])
+        overflow[key] = overflow.get(key, 0) + int(match.group(1))
+    if not overflow:
+        sys.exit(f"error: no overflow entry in {args.congestion}")
+    for index in range(0, len(pixels), 3):
+        grey = (pixels[index] + pixels[index + 1] + pixels[index + 2]) // 3
+        grey = 150 + grey * 100 // 255
+        pixels[index:index + 3] = bytes((grey, grey, grey))
+    dbu = block.getDbUnitsPerMicron()
+    for (x0, y0, x1, y1), amount in overflow.items():
+        level = min(amount, 10) / 10.0
+        colour = (int(255 - 115 * level), int(160 - 160 * level), 0)
+        paint(odb.Rect(int(x0 * dbu), int(y0 * dbu), int(x1 * dbu), int(y1 * dbu)), colour)
+    print(f"congestion: {len(overflow)} gcells with overflow, {sum(overflow.values())} tracks in all")
 
 # ---------------------------------------------------------------- ports
 for bterm in block.getBTerms():

@@ -24,13 +24,11 @@ if {![grt::have_routes]} {
   error "5_1_grt.odb holds no global routes"
 }
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
-# The search for a clean route is cut off after ten passes, since global
-# routing left overflow and later passes would not end within the session.
+# Only the first pass runs, since global routing left overflow that the
+# repair passes cannot clear.
 detailed_route \
-  -droute_end_iter         10 \
+  -droute_end_iter         1 \
   -output_drc              [stage_report 5_2_route_drc.rpt] \
-  -bottom_routing_layer    $min_signal_layer \
-  -top_routing_layer       $max_signal_layer \
   -drc_report_iter_step    5 \
   -verbose                 1
 

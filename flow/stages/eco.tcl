@@ -46,6 +46,19 @@ set setup_slack [sta::worst_slack_cmd max]
 set hold_slack  [sta::worst_slack_cmd min]
 puts [format "routed setup slack %.1f, hold slack %.1f" $setup_slack $hold_slack]
 
+# ---------------------------------------------------------------- router violations
+# The ECO reroutes what it touches and needs a clean route to start from. With
+# router violations left, the routed database passes through unchanged.
+set channel [open [stage_report 5_2_route_drc.rpt]]
+set router_violations [regexp -all -line {^violation type} [read $channel]]
+close $channel
+if {$router_violations > 0} {
+  puts "ECO skipped: $router_violations router violations in 5_2_route_drc.rpt"
+  write_db [file join $build_dir 5_3_eco.odb]
+  design_area_report 5_3_eco
+  exit
+}
+
 # ---------------------------------------------------------------- repair
 # The repair runs on the extracted parasitics. Every net whose pins were
 # resized, moved or added is ripped up and routed again.
@@ -86,9 +99,8 @@ global_route -end_incremental -congestion_report_file [stage_report 5_3_eco_cong
 log_step "detailed route"
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
 detailed_route \
+  -droute_end_iter         3 \
   -output_drc              [stage_report 5_3_eco_drc.rpt] \
-  -bottom_routing_layer    $min_signal_layer \
-  -top_routing_layer       $max_signal_layer \
   -verbose                 1
 global_connect
 check_supplies

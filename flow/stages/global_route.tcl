@@ -26,15 +26,15 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_si
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $route_adjustment
 
 # ---------------------------------------------------------------- route
-# Congestion is allowed through, so that the routed database shows every
-# class of violation. The timing repair after the tree stands, and the ECO
-# stage repairs on the routed wires.
+# Congestion is allowed through after two extra passes, so that the routed
+# database shows every class of violation. Each further pass took four
+# minutes and more without clearing it (run R2). The timing repair after the
+# tree stands, and the ECO stage repairs on the routed wires.
 log_step "global route"
-pin_access
 global_route \
-  -congestion_iterations       10 \
+  -congestion_iterations       2 \
   -congestion_report_file      [stage_report 5_1_grt_congestion.rpt] \
-  -congestion_report_iter_step 10 \
+  -congestion_report_iter_step 1 \
   -allow_congestion \
   -verbose
 estimate_parasitics -global_routing
