@@ -67,9 +67,16 @@ proc snap {value step} {
   expr {round($value / $step) * $step}
 }
 
+# The macro pins are drawn on M4 tracks from the macro's origin, so each macro
+# sits on a multiple of the M4 track pitch. Off it, the router found no path
+# out of the context macros' pins (run R2).
+set pin_grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$pin_grid getGridPatternY 0] pin_track_origin pin_track_count pin_track_pitch
+set pin_pitch [ord::dbu_to_microns $pin_track_pitch]
+
 proc place_bank_macro {inst x y orient} {
   set x [expr {$::core_margin + [snap $x $::site_x]}]
-  set y [expr {$::core_margin + [snap $y $::row_height]}]
+  set y [snap [expr {$::core_margin + [snap $y $::row_height]}] $::pin_pitch]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
 }
 
