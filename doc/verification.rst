@@ -55,7 +55,9 @@ Run                Checks                                                       
                    (one merge event at most, cumulative 65), held blocks
                    released after a base jump, arrivals behind a release, a
                    free and allocations in the same and the next cycle, two
-                   pipelines allocating one freed entry, STATUS occupancy.
+                   pipelines allocating one freed entry, four pipelines
+                   allocating in one cycle with eight and with two entries
+                   free, STATUS occupancy.
 +test=completion   Completion, late duplicates, reuse with the other            .
                    generation, stale fragments for an open transfer, a new
                    generation still at base 0 and count 0, a copy that outlives
@@ -229,8 +231,8 @@ Mutant Change                        Why it survives                            
                                      cycle, and it reloads in idle cycles, so its
                                      share of the grants changes. No run enabled
                                      path 39 with a weight above 1.
-21     mrt_overflow_table.sv line    Bit 2 of the count is reached only when four     None yet, open
-       211, bit 2 of the grant       pipelines allocate in one cycle. Arrivals reach
+21     mrt_overflow_table.sv line    Bit 2 of the count is reached only when four     Four allocations in one
+       211, bit 2 of the grant       pipelines allocate in one cycle. Arrivals reach  cycle, overflow run (A4)
        count stuck at 0              U one per cycle unless bank queues hold them,
                                      and no case lines up four new-block arrivals.
 29     mrt_sprayer.sv line 369,      Probably equivalent. The match changes the       Sprayer sweep: weights 0
@@ -293,8 +295,54 @@ all                   26 of 30, 86.7%      1, 9, 21, 29
 control               18 of 20, 90.0%      97, 98
 ===================== ==================== ============================
 
-No case with four pipelines allocating in one cycle has been written, so mutant
-21 stays open.
+Case A4 of the overflow run makes four pipelines allocate in one cycle. Four
+single arrivals first leave the lane choice of every pipeline and the ack arbiter
+in a known state. Then 19 arrivals are sent back to back, with ack_ready low for
+the 8th to the 11th. Credits and the slot rule hold the arrivals for banks 0, 3
+and 2 until the arrival for bank 1 reaches dispatch, and all four reach U in one
+cycle, each needing a new entry. This order was read from a trace of the RTL.
+With the table empty all four take an entry and OVERFLOW reads 4. With two
+entries free the arrivals of pipelines 0 and 1 take them and those of pipelines
+2 and 3 are NACKed, although the arrival for bank 3 came second. A copy of the
+RTL with bit 2 of the grant count stuck at 0, built with Verilator outside
+sign-off, fails the overflow run at "A4 with 8 entries free: OVERFLOW reads 0,
+expected 4".
+
+The mutants check was run again with case A4 (``signoff run signoff/mrt.toml --only
+lock,design,bench,coverage,mutants -j 4``). The bench passed, and mutant 21 is
+caught by the overflow run. The results
+are given in the following table.
+
+===================== ==================== ============================
+Item                  Result               Survivors
+===================== ==================== ============================
+all                   27 of 30, 90.0%      1, 9, 29
+control               18 of 20, 90.0%      97, 98
+===================== ==================== ============================
+
+2.6 Coverage
+------------
+
+Sign-off measures line and branch coverage over all runs together, and every
+instance of a module counts once. Coverage is part of ``make ci``. The results
+are given in the following table. The first column comes from ``signoff run
+signoff/mrt.toml --only lock,design,bench,coverage -j 4`` with the bench before
+case A4, and the second from the CI run on the commit that added case A4.
+
+======== ================== ================== =========
+Item     Before case A4     With case A4       Limit
+======== ================== ================== =========
+Lines    768 of 770, 99.74% COVERAGE_LINES     90%
+Branches 314 of 315, 99.68% COVERAGE_BRANCHES  90%
+======== ================== ================== =========
+
+No exclusion is used. The branch left is the wait of the APB bridge for a clear
+acknowledge (state WAIT_CLEAR in ``mrt_apb_bridge.sv``). The core drops the
+acknowledge within three ``clk`` cycles of the request, and the next access phase
+sees an acknowledge sampled one ``pclk`` period after the request fell. The state
+is therefore reached only with ``clk`` below about 300 MHz, and the bench, which
+runs at the clocks of ``design.json`` only, does not check the wait states that
+interface specification section 7 gives for a late acknowledge.
 
 3. Murphi models
 ================
@@ -400,24 +448,29 @@ update_pipeline_one_entry 4,145,402  95      No error found
 Checks that sign-off does not make are covered by short scripts of the project,
 listed in the following table. Each is shown to fail once on a bad input before it
 is relied on. The design is one flat level, so flat timing across a hierarchy does
-not apply.
+not apply. ``make final_checks`` runs them all on the final database, and ``make
+signoff`` runs them after the sign-off.
 
 ========================== =================== ================================== ========================
 Check                      Input               Pass condition                     Bad input shown to fail
 ========================== =================== ================================== ========================
-Scan shift                 Final netlist in    A pattern shifted through each of  A netlist with one chain
-                           shift mode          the eight chains leaves with the   cut
-                                               chain's inversion parity
-Four-state reset (Icarus)  Final netlist, all  No control output unknown after    A netlist with one clock
-                           flops unknown       each reset of 50 ns (ready and     gate enable not ORed
-                                               valid outputs, pready, pslverr)    with reset
+Scan shift (Icarus)        Final netlist in    A pattern shifted through each of  A netlist copy with the
+                           shift mode          the eight chains leaves at exactly scan inputs of two
+                                               the chain's length, with the       neighbouring flops of
+                                               inversion that its QN stages give  chain 3 swapped
+Four-state reset (Icarus)  Final netlist, all  No control output unknown at any   A netlist copy with the
+                           flops unknown       clock edge from 100 ns into the    reset input of the rx
+                                               first reset, through each reset    enable register tied
+                                               alone and a short traffic phase    inactive
 Withdrawn shape            Final netlist and   No macro of the 256x64 shape       A copy that keeps
                            the platform copy                                      fakeram_256x64
 Vt mix                     Final netlist       SLVT at most 35% of cells          A netlist with all cells
                                                                                   swapped to SLVT
-Clock skew and insertion   Routed database at  Insertion at most 350 ps and skew  A database without a
-                           SS and FF           at most 80 ps over all clk sinks   clock tree
-                                               with SRAM clock pins
+Clock skew and insertion   Routed database at  Insertion at most 350 ps and skew  The placed database,
+                           SS and FF, one      at most 80 ps over all clk sinks   which has no clock tree
+                           session a corner    with SRAM clock pins, port
+                                               registers within 30 ps of the
+                                               mean
 Floorplan and scan targets Placed database and 52% utilization, 1.5:1, halos, pin A floorplan with one
                            flow settings       edges, macro orientation, eight    macro turned
                                                chains, signals on M1 to M7 and

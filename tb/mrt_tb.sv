@@ -252,6 +252,7 @@ module mrt_tb;
   bit [DESC_BITS-1:0]     rx_queue[$];
   bit [REQUEST_BITS-1:0]  tx_queue[$];
   bit [FEEDBACK_BITS-1:0] fb_queue[$];
+  bit                     ack_pattern[$];
   bit   rx_fired         = 0;
   bit   tx_fired         = 0;
   bit   fb_fired         = 0;
@@ -775,6 +776,7 @@ module mrt_tb;
       1:       ack_ready = chance(ack_percent);
       default: ack_ready = 1'b0;
     endcase
+    if (ack_pattern.size() != 0) ack_ready = ack_pattern.pop_front();
     case (grant_mode)
       0:       tx_grant_ready = 1'b1;
       1:       tx_grant_ready = chance(grant_percent);
@@ -1711,7 +1713,81 @@ module mrt_tb;
       expect_base(ta, 131, "F3/C4 fragments kept");
       check_status("F3/C4 cleared");
     end
+
+    // A4: four pipelines allocate in one cycle
+    for (int variant = 0; variant < 2; variant++) begin
+      lineup_allocations(variant == 0 ? 0 : 6, variant);
+    end
     check_counters("overflow");
+  endtask
+
+  // Four arrivals reach U of all four pipelines in one cycle. ack_ready
+  // falls for four cycles and leaves pipelines 0 and 3 without credits, so
+  // banks 0, 2 and 3 issue together once it rises. The slot rule then holds
+  // the next arrival of each of those banks for one cycle, which is the cycle
+  // in which the bank 1 arrival reaches dispatch. Only these last four
+  // arrivals need an overflow entry, and the others are NACKed beyond the
+  // reach. The order was taken from a trace of the RTL, with the arbiters as
+  // the first four sends leave them (each pipeline last issued lane 0, and
+  // pipeline 3 gave the last ack event). With two entries free, the outcomes
+  // show the lineup, as the bank 3 arrival, second in order, is NACKed and the
+  // bank 1 arrival, the last, takes an entry.
+  localparam int LINEUP_LENGTH    = 19;
+  localparam int LINEUP_FIRST     = LINEUP_LENGTH - 4;
+  localparam int LINEUP_ACK_FIRST = 7;
+  localparam int LINEUP_ACK_LAST  = 10;
+
+  int lineup_banks [LINEUP_LENGTH] = '{6, 2, 5, 3, 4, 7, 0, 2, 0, 3, 3, 3, 4, 0, 2, 0, 3, 2, 1};
+
+  task automatic lineup_allocations(int held, int variant);
+    int        filler [8];
+    int        target [4];
+    int        holder [6];
+    int        free;
+    int        taken;
+    bit [31:0] data;
+    string     label;
+    free  = OVERFLOW_ENTRIES - held;
+    label = $sformatf("A4 with %0d entries free", free);
+    for (int b = 0; b < 8; b++) filler[b] = b + 8 * 150;
+    for (int k = 0; k < 4; k++) target[k] = lineup_banks[LINEUP_FIRST + k] + 8 * (152 + variant);
+    for (int k = 0; k < held; k++) holder[k] = 5 + 8 * (160 + 8 * variant + k);
+    settle();
+
+    for (int k = 0; k < held; k++) send_one(holder[k], 100, 0);
+    for (int b = 0; b < 4; b++) send_one(filler[b], 200, 0);
+    settle();
+    if (tracker.entries_in_use != held) fail($sformatf("%s: model holds %0d entries", label, tracker.entries_in_use));
+    set_counter(7, 0);
+
+    for (int k = 0; k < LINEUP_LENGTH; k++) begin
+      if (k < LINEUP_FIRST) send(filler[lineup_banks[k]], 200, 0);
+      else send(target[k - LINEUP_FIRST], 64, 0);
+      ack_pattern.push_back(k < LINEUP_ACK_FIRST || k > LINEUP_ACK_LAST);
+    end
+    settle();
+
+    // Entries go to the lowest pipelines, whatever the order of arrival
+    taken = 0;
+    for (int k = 0; k < 4; k++) begin
+      if (target[k] % 4 < free) begin
+        expect_outcome(target[k], ACCEPT_OVERFLOW, label);
+        taken++;
+      end else begin
+        expect_outcome(target[k], NACKED, label);
+      end
+    end
+    reg_read(ADDR_OVERFLOW, data);
+    if (data != 32'(taken)) fail($sformatf("%s: OVERFLOW reads %0d, expected %0d", label, data, taken));
+    expected_counter[7] = data;
+    overflow_uncertain  = 0;
+    check_status(label);
+
+    for (int k = 0; k < 4; k++) fill(target[k], 0, 63, 0);
+    for (int k = 0; k < held; k++) fill(holder[k], 0, 63, 0);
+    settle();
+    for (int k = 0; k < 4; k++) expect_base(target[k], target[k] % 4 < free ? 65 : 64, label);
+    check_status({label, ", cleared"});
   endtask
 
   // ==========================================================================

@@ -20,9 +20,14 @@ set_parasitics
 
 # ---------------------------------------------------------------- fill
 # Plain fillers only: decap cells put in after routing can break spacing to
-# the wires already drawn.
+# the wires already drawn. Each threshold flavour needs fillers of its own
+# implant.
 log_step "fill"
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fillers {}
+foreach flavor $vt_flavors {
+  lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+filler_placement $fillers
 check_placement -verbose -report_file_name [stage_report 6_final_check_placement.rpt]
 global_connect
 check_supplies
@@ -36,11 +41,7 @@ if {![design_is_routed]} {
 log_step "write"
 write_db  [file join $build_dir 6_final.odb]
 write_def [file join $build_dir 6_final.def]
-set physical_only {}
-foreach master {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} {
-  lappend physical_only $master
-}
-write_verilog -remove_cells $physical_only [file join $build_dir 6_final.v]
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] [file join $build_dir 6_final.v]
 
 # ---------------------------------------------------------------- parasitics
 # ASAP7 has one set of extraction rules, so one SPEF serves both corners.

@@ -21,6 +21,9 @@ set_cell_limits
 
 # ---------------------------------------------------------------- global placement
 log_step "global placement"
+# The routability estimate uses the router's layers, which are set here so
+# that it does not count M8 and M9.
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
 # A first pass without pins lets the pins follow their logic along each edge.
 # The second is also routability driven, because the timing-driven placement
 # alone left 108,000 horizontal overflows at global route (run R1).
