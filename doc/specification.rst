@@ -573,7 +573,9 @@ Neighbouring tiles therefore meet back to back, with no pins between them. Rows
 stop 2.0 um short of each macro in x and 1.08 um in y. The macros' hold time of
 50 ps calls for about five hold buffers on each input net, so a strip 4 um deep in
 front of each pin edge is held at half density to leave room for them. Macros are
-placed by script from this plan.
+placed by script from this plan. Each macro's y origin is a multiple of the 48 nm
+M4 track pitch, because the macro pins are drawn on that pattern and the router
+finds no path out of pins that lie off it.
 
 9.4 Pins
 --------
@@ -621,11 +623,33 @@ their own, so each macro is clocked with its pipeline's flops. The north-strip
 tap rises over the tile row on its own, and the ack output registers do not take
 the delay of a tile tree. pclk has a small tree of its own in the control strip.
 
+The trunk above is the plan. The tree that the flow builds (``flow/mrt/clock.tcl``)
+has no hand-placed trunk yet. The tool builds an H-tree from the pin over
+clusters of up to 50 flops within 60 um, and the script then changes it in four
+steps:
+
+* The tool's split buffer in front of the register tree is removed, which saves
+  one buffer delay on every flop.
+* In two rounds, the latest leaf more than 15 ps after the mean under each
+  branch is moved one level up.
+* Each clock gate gets up to four BUFx4 ahead of its clock pin, so that its
+  gated flops arrive at the mean of the ungated ones. The tool otherwise puts the
+  gates on a shallow tree of their own.
+* Each SRAM clock pin gets a BUFx8 of its own beside its pin edge, hung on the
+  leaf of the nearest ungated flop or the net above it, whichever brings it
+  nearer the mean.
+
+Clock buffers are SLVT, because each level costs 28 to 30 ps at SS and the
+insertion limit leaves no room for LVT levels. The tree is estimated with M5
+wire resistance.
+
 The clock targets are given in the following table. Because sign-off's latency
 and skew figures count registers only, a project script measures insertion and
 skew with the SRAM clock pins included. For ASAP7, sign-off allows a port
 register 5% of the period (47 ps) or 30 ps from the mean, and the plan uses the
-tighter 30 ps. None of these figures has been measured yet.
+tighter 30 ps. On placement parasitics the tree of run C3 gives 338.6 ps of
+insertion, 67.4 ps of skew and 24.1 ps of port register offset at SS. These
+figures are not yet measured on a routed tree.
 
 ============================ ====== ======================= ============ =====================
 Figure                       Limit  Sinks                   Corners      Measured by
@@ -670,9 +694,9 @@ of the logic comes from the workload run and has not been measured yet.
 12. Cells and Vt
 ================
 
-LVT is the base flavour of all cells, flops and clock buffers. SLVT may be used
-where timing needs it, up to 35% of the cell count, which a project script
-measures on the final netlist. RVT may replace LVT to recover leakage. The
+LVT is the base flavour of all cells and flops. Clock buffers are SLVT
+(section 10). SLVT may also be used where timing needs it, up to 35% of the cell
+count, which a project script measures on the final netlist. RVT may replace LVT to recover leakage. The
 fractional-drive cells that the kit's platform excludes stay unused.
 
 13. Sizes and margins

@@ -332,11 +332,11 @@ case A4, and the second from the CI run on the commit that added case A4.
 ======== ================== ================== =========
 Item     Before case A4     With case A4       Limit
 ======== ================== ================== =========
-Lines    768 of 770, 99.74% COVERAGE_LINES     90%
-Branches 314 of 315, 99.68% COVERAGE_BRANCHES  90%
+Lines    768 of 770, 99.74% 768 of 770, 99.74% 90%
+Branches 314 of 315, 99.68% 314 of 315, 99.68% 90%
 ======== ================== ================== =========
 
-No exclusion is used. The branch left is the wait of the APB bridge for a clear
+No exclusion is used. The two lines and the branch left are the wait of the APB bridge for a clear
 acknowledge (state WAIT_CLEAR in ``mrt_apb_bridge.sv``). The core drops the
 acknowledge within three ``clk`` cycles of the request, and the next access phase
 sees an acknowledge sampled one ``pclk`` period after the request fell. The state

@@ -3,9 +3,9 @@
    route_r1.rst : global routing of the timing-driven placement
    ==========================================================================
 
-=====================================================
+======================================================
 Run R1: global routing overflowed on horizontal layers
-=====================================================
+======================================================
 
 Run R1 took the placement of run P6 through the new clock tree stage and into
 global routing, with the flow of commit d920e8c except that placement was still

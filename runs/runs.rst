@@ -9,26 +9,38 @@ Run table
 
 Each run of the flow that decided something is listed in the following table,
 failed runs included. Timing is the functional mode at SS with scan flops,
-clock gates, 5% OCV and 28 ps uncertainty, on placement parasitics and ideal
-clocks. Hold is the worst hold slack of the same run. Overflow and DRC count
-apply from global routing on, and no run has reached it yet. Area is standard
-cells and macros over the core. A run is named by the stage it reached and a
+clock gates, 5% OCV and 28 ps uncertainty. Up to placement it rests on
+placement parasitics and ideal clocks, in the clock tree stage on placement
+parasitics and the built tree, and from routing on extracted parasitics. Hold
+is the worst hold slack of the same run. Overflow is the global router's total
+in tracks, and DRC the router's violation count. Area is standard cells and
+macros over the core. A run is named by the stage it reached and a
 sequence number, and its record is the ``.rst`` file of that name.
 
-===== ========================= =========== ========= =========== ======== ======== === ============= =================
-Run   Commit                    Stage       WNS (ps)  TNS (ns)    Hold(ps) Overflow DRC Area (util.)  Record
-===== ========================= =========== ========= =========== ======== ======== === ============= =================
-S1    ab6d7ec, 4 to 8 pipes     synthesis   .         .           .        .        .   86.8k cells   synth_pipes.rst
-                                                                                        at 4 pipes
-P1    ab6d7ec                   placement   -274.5    -522.9      +1.3     .        .   59.6%         place_p1.rst
-P2    ab6d7ec, sprayer region   placement   -281.7    -559.4      .        .        .   59.4%         place_p2.rst
+===== ========================= =========== ========= =========== ======== ======== ========= ============= =================
+Run   Commit                    Stage       WNS (ps)  TNS (ns)    Hold(ps) Overflow DRC       Area (util.)  Record
+===== ========================= =========== ========= =========== ======== ======== ========= ============= =================
+S1    ab6d7ec, 4 to 8 pipes     synthesis   .         .           .        .        .         86.8k cells   synth_pipes.rst
+                                                                                              at 4 pipes
+P1    ab6d7ec                   placement   -274.5    -522.9      +1.3     .        .         59.6%         place_p1.rst
+P2    ab6d7ec, sprayer region   placement   -281.7    -559.4      .        .        .         59.4%         place_p2.rst
       not read by the placer
-P3    ab6d7ec, sprayer region   legalizing  -382.8    -825.3      .        .        .   .             place_p2.rst
+P3    ab6d7ec, sprayer region   legalizing  -382.8    -825.3      .        .        .         .             place_p2.rst
       with its group            failed
-P4    07a8bc3                   placement   -168.7    -206.1      +1.4     .        .   59.9%         place_p4.rst
-P5    b5afc9b RTL, 07a8bc3 flow placement   -6.1      -0.03       +8.1     .        .   57.5%         place_p5.rst
-P6    d70da8c                   placement   +1.5      0.0         +6.1     .        .   57.5%         place_p6.rst
-===== ========================= =========== ========= =========== ======== ======== === ============= =================
+P4    07a8bc3                   placement   -168.7    -206.1      +1.4     .        .         59.9%         place_p4.rst
+P5    b5afc9b RTL, 07a8bc3 flow placement   -6.1      -0.03       +8.1     .        .         57.5%         place_p5.rst
+P6    d70da8c                   placement   +1.5      0.0         +6.1     .        .         57.5%         place_p6.rst
+R1    d920e8c, placement        global      0.0 at    .           +10.0 at not      .         58.6% at      route_r1.rst
+      timing driven only        route,      the tree              the tree ended              the tree
+                                stopped
+R2    d920e8c to f765792        detailed    0.0 at    .           +10.0 at 659,067  552,479   58.5% at      route_r2.rst
+                                route, out  the tree              the tree          at 30%    the tree
+                                of memory
+C3    36b593c, R2 placement     clock tree  0.0       0.0         +10.0    .        .         58.2%         cts_c3.rst
+P7    f765792, CI               placement   0.0       0.0         .        .        .         57.7%         .
+===== ========================= =========== ========= =========== ======== ======== ========= ============= =================
 
 The function runs are recorded in ``function_b1.rst`` (bench, mutants and
-Murphi models on the final RTL).
+Murphi models on the final RTL). The CI run on commit f765792 gave coverage of
+99.74% of lines and 99.68% of branches and caught 27 of 30 mutants and 18 of
+20 in control logic (``doc/verification.rst``, sections 2.5 and 2.6).

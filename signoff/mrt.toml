@@ -55,3 +55,63 @@ load_ff   = 10.0
 name   = ["rst_n", "presetn"]
 modes  = ["func"]
 driver = "BUFx4_ASAP7_75t_L"
+
+# ---------------------------------------------------------------- crossings
+# The APB bridge is the only crossing (specification section 8.1). Levels
+# pass two flops, and the words beside them are held while their level is
+# high and taken only after the synchronized level rises.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["apb_bridge.request_reg", "regs.acknowledge_reg", "regs.core_ready_reg"]
+reason = "request, acknowledge and core_ready levels, two flops in the receiving domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["core_reset_sync.asserted_meta_reg", "core_reset_sync.asserted_reg"]
+reason = "core reset, asynchronous assertion and two-flop release"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["apb_reset_sync.asserted_meta_reg", "apb_reset_sync.asserted_reg"]
+reason = "APB reset, asynchronous assertion and two-flop release"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["apb_bridge.request_write_reg", "apb_bridge.request_write_data[*]_reg", "apb_bridge.request_address[*]_reg"]
+to     = ["regs.access_write_reg", "regs.access_write_data[*]_reg", "regs.access_address[*]_reg"]
+reason = "request words held by the bridge while the request is high, loaded in clk after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["regs.response_error_reg", "regs.response_data[*]_reg"]
+to     = ["apb_bridge.pslverr_reg", "apb_bridge.prdata[*]_reg"]
+reason = "response words held by the core while the acknowledge is high, loaded in pclk after the synchronized acknowledge rises"
+
+# ---------------------------------------------------------------- structure
+# Inputs that the interface specification leaves unread (section 3.1: entropy
+# bits 15:6, the retransmit flag and the reserved bits of rx_desc; section
+# 3.4: the reserved bits of fb_data; section 6: paddr bits 1:0).
+[[allow]]
+what   = "unread_input"
+names  = ["rx_desc[33]", "rx_desc[34]", "rx_desc[35]", "rx_desc[36]", "rx_desc[37]", "rx_desc[38]",
+            "rx_desc[39]", "rx_desc[40]", "rx_desc[41]", "rx_desc[42]", "rx_desc[60]", "rx_desc[63]",
+            "rx_desc[64]", "rx_desc[65]", "rx_desc[66]", "rx_desc[67]", "rx_desc[68]", "rx_desc[69]",
+            "rx_desc[70]", "rx_desc[71]", "rx_desc[72]", "rx_desc[73]", "rx_desc[74]", "rx_desc[75]",
+            "rx_desc[76]", "rx_desc[77]", "rx_desc[78]", "rx_desc[79]", "rx_desc[80]", "rx_desc[81]",
+            "rx_desc[82]", "rx_desc[83]", "rx_desc[84]", "rx_desc[85]", "rx_desc[86]", "rx_desc[87]",
+            "rx_desc[88]", "rx_desc[89]", "rx_desc[90]", "rx_desc[91]", "rx_desc[92]", "rx_desc[93]",
+            "rx_desc[94]", "rx_desc[95]", "fb_data[9]", "fb_data[10]", "fb_data[11]", "fb_data[12]",
+            "fb_data[13]", "fb_data[14]", "fb_data[15]", "fb_data[16]", "fb_data[17]", "fb_data[18]",
+            "fb_data[19]", "fb_data[20]", "fb_data[21]", "fb_data[22]", "fb_data[23]", "fb_data[24]",
+            "fb_data[25]", "fb_data[26]", "fb_data[27]", "fb_data[28]", "fb_data[29]", "fb_data[30]",
+            "fb_data[31]", "paddr[0]", "paddr[1]"]
+reason = "fields that the interface specification defines as ignored"
+
+# Sequences stop at 32,766 (out_of_range from 32,767 on), so the window base
+# and the cumulative field never reach bit 15.
+[[allow]]
+what   = "constant_output"
+names  = ["ack_event[79]"]
+reason = "bit 15 of the cumulative sequence, always 0 because sequences stay below 32,767"
