@@ -130,3 +130,27 @@ Bench runs are named by their plusargs, and the Murphi models
 run by ``make model``. The fixes are described in the specification, section 5
 for the tracker, sections 7 and 8 for the APB bridge and the resets, and section
 10 for the clock tree.
+
+2. State of the covering runs
+=============================
+
+The rows covered by the bench, the Murphi models and placed timing have passed
+as given in the verification plan. The rows that wait for layout stand as given
+in the following table, after the first full pass (runs R2 and C3).
+
+==== =========================================================================
+Case State
+==== =========================================================================
+R7   The four-state reset simulation passed on the netlist of run R2, with no
+     unknown control output in its seven phases.
+C5   As for R7.
+A4   As for R7. The simulation holds each reset for at least 100 ns.
+R8   Not yet judged. Shift-mode timing needs a routed database, and run R2
+     stops at global routing. Hold in the flow is repaired with scan_en free.
+R10  Run R2 placed 117,985 instances against the plan's 50,000 or so.
+R12  The project's clock script read 68.5 ps from the mean at SS on run R2's
+     tree, and 24.1 ps on the tree of run C3 (placement parasitics). The
+     sign-off clock check needs a routed database.
+R14  Not yet judged. Power and IR need extracted wires.
+==== =========================================================================
+
