@@ -647,9 +647,10 @@ The clock targets are given in the following table. Because sign-off's latency
 and skew figures count registers only, a project script measures insertion and
 skew with the SRAM clock pins included. For ASAP7, sign-off allows a port
 register 5% of the period (47 ps) or 30 ps from the mean, and the plan uses the
-tighter 30 ps. On placement parasitics the tree of run C3 gives 338.6 ps of
-insertion, 67.4 ps of skew and 24.1 ps of port register offset at SS. These
-figures are not yet measured on a routed tree.
+tighter 30 ps. On placement parasitics the tree of run R3 gives 337.9 ps of
+insertion, 68.7 ps of skew and 26.6 ps of port register offset at SS. On the
+congested global routes of the same run the latency reaches 609.2 ps, so the
+figures are not yet met on a routed tree.
 
 ============================ ====== ======================= ============ =====================
 Figure                       Limit  Sinks                   Corners      Measured by
