@@ -477,6 +477,14 @@ Floorplan and scan targets Placed database and 52% utilization, 1.5:1, halos, pi
                                                supply on M8 and M9
 ========================== =================== ================================== ========================
 
+The scripts gave the following results. The scan shift simulation passed on the
+netlist of run R2 (after the clock tree and hold repair) for all eight chains,
+12,504 flops in all. The four-state reset simulation passed on the same netlist
+in all seven phases. The clock tree script passed at SS and FF on run R3's tree
+with placement parasitics (337.9 ps insertion, 68.7 ps skew and 26.6 ps port
+register offset at SS), and has not run on routed parasitics. Each failed on its
+bad input when it was written.
+
 5. Sign-off
 ===========
 
