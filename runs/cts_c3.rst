@@ -26,7 +26,7 @@ shallow tree of their own, so that the 2,300 gated flops arrive about 45 ps
 ahead of the ungated ones. Finally, a few leaves are reached by a detour of the
 H-tree and arrive well after the rest.
 
-Run C3 rebuilds the tree with ``flow/mrt/clock.tcl`` of the following commit.
+Run C3 rebuilds the tree with ``flow/mrt/clock.tcl`` of commit 36b593c.
 Clusters of 50 flops under BUFx12 leaves take one level off the tree, and the
 split buffer is removed. In two rounds, the latest leaf more than 15 ps after
 the mean under each branch is moved one level up. Each clock gate gets up to
