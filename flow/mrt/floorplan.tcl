@@ -47,8 +47,12 @@ source [file join $platform_dir openRoad make_tracks.tcl]
 
 # ---------------------------------------------------------------- tile plan
 # Dispatch takes a west column and the sprayer an east column. The eight
-# bank tiles sit in two rows of four between them, banks 0 to 3 north, with
-# the ack merge in a strip above and control in a strip below.
+# bank tiles sit in two rows of four between them, with the ack merge in a
+# strip above and control in a strip below. Update pipeline p serves banks p
+# and p + 4, and their tiles sit side by side (pipelines 0 and 1 north, 2 and
+# 3 south), so that no pipeline spans both rows. With bank b in column b mod 4
+# instead, global routing of the placed block overflowed by 583,000 tracks
+# against 453,000.
 set west_column  [expr {0.09 * $core_width}]
 set east_column  [expr {0.09 * $core_width}]
 set north_strip  [expr {0.12 * $core_height}]
@@ -95,8 +99,9 @@ foreach inst [$block getInsts] {
   if {![regexp $bank_pattern $name -> bank]} {
     error "no bank index in macro name $name"
   }
-  set column [expr {$bank % 4}]
-  set tile_y  [expr {$bank < 4 ? $north_row_y : $south_row_y}]
+  set pipe   [expr {$bank % 4}]
+  set column [expr {2 * ($pipe % 2) + $bank / 4}]
+  set tile_y [expr {$pipe < 2 ? $north_row_y : $south_row_y}]
   set tile_x [expr {$west_column + $column * $tile_width}]
   if {$master eq "fakeram7_256x32"} {
     place_bank_macro $inst $tile_x [expr {$tile_y + ($pair_h - $context_h) / 2}] MY

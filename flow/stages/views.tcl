@@ -22,7 +22,21 @@ read_technology
 read_libraries [list $corner]
 read_db [file join $build_dir 6_final.odb]
 set ::clock_tree_built 1
-read_constraints $sdc_files
+
+# The model would count the ports' driving cells into every arc (about 25 ps
+# at the clock port), so the views read the SDC without them.
+set view_sdc_files {}
+foreach file $sdc_files {
+  set channel [open $file]
+  set lines [lsearch -all -inline -not -regexp [split [read $channel] \n] {^\s*set_driving_cell}]
+  close $channel
+  set view_sdc [file join $view_dir [file rootname [file tail $file]]_views.sdc]
+  set channel [open $view_sdc w]
+  puts $channel [join $lines \n]
+  close $channel
+  lappend view_sdc_files $view_sdc
+}
+read_constraints $view_sdc_files
 set_parasitics
 read_spef [file join $build_dir 6_final.spef]
 
