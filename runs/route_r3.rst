@@ -67,5 +67,17 @@ Setup WNS on global routing (ps)         not run     -352.5
 Hold on global routing (ps)              not run     -192.7
 ======================================== =========== ===========
 
-Detailed routing was not started on this database, since R2 ran out of memory
-on the same congestion.
+Detailed routing was later started on this database (``make detail_route
+MRT_THREADS=8`` at commit d9b0508, whose flow files match e5af40d) to measure
+its memory on this congestion. The log shows the first pass growing by about
+1 GB for each percent of the design:
+
+.. code-block:: text
+
+   Completing 10% with 0 violations.
+   elapsed time = 00:08:12, memory = 16217.70 (MB).
+   Completing 20% with 0 violations.
+   elapsed time = 00:23:30, memory = 26218.04 (MB).
+
+At that rate the pass needs about 100 GB, against the machine's 47 GB, so it
+was stopped at 20%. No detailed route of this netlist exists.

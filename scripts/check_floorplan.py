@@ -122,9 +122,9 @@ cells = [inst for inst in instances
 check(die.area() > 0 and core.area() > 0, "die and core rows defined")
 if failures:
     finish()
-aspect = die.dx() / die.dy()
+aspect = die.dy() / die.dx()
 check(abs(aspect - args.aspect) <= args.aspect_tolerance,
-      f"die {die.dx() / micron:.1f} x {die.dy() / micron:.1f} um, aspect {aspect:.2f}:1 "
+      f"die {die.dx() / micron:.1f} x {die.dy() / micron:.1f} um, height over width {aspect:.2f} "
       f"(target {args.aspect} +/- {args.aspect_tolerance})")
 
 

@@ -4,7 +4,7 @@
 
 # ---------------------------------------------------------------- outline
 # The core holds the cells (scan flops at SDFH size) and the macros at the
-# starting utilization, 1.5 times wider than tall.
+# starting utilization, 1.5 times taller than wide.
 set block      [ord::get_db_block]
 foreach lib [[ord::get_db] getLibs] {
   if {[set site [$lib findSite $site_name]] ne "NULL"} {
@@ -27,8 +27,8 @@ foreach inst [$block getInsts] {
 
 if {$die_width eq {}} {
   set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
-  set core_width  [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_x) * $site_x}]
-  set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
+  set core_width  [expr {ceil(sqrt($core_area / $aspect_ratio) / $site_x) * $site_x}]
+  set core_height [expr {ceil($core_width * $aspect_ratio / $row_height) * $row_height}]
 } else {
   set core_width  [expr {$die_width - 2 * $core_margin}]
   set core_height [expr {$die_height - 2 * $core_margin}]
@@ -46,26 +46,25 @@ initialize_floorplan \
 source [file join $platform_dir openRoad make_tracks.tcl]
 
 # ---------------------------------------------------------------- tile plan
-# Dispatch takes a west column and the sprayer an east column. The eight
-# bank tiles sit in two rows of four between them, with the ack merge in a
-# strip above and control in a strip below. Update pipeline p serves banks p
-# and p + 4, and their tiles sit side by side (pipelines 0 and 1 north, 2 and
-# 3 south), so that no pipeline spans both rows. With bank b in column b mod 4
-# instead, global routing of the placed block overflowed by 583,000 tracks
-# against 453,000.
+# Dispatch takes a west column and the sprayer an east column, with the ack
+# merge in a strip above and control in a strip below. Update pipeline p
+# serves banks p and p + 4, and its two tiles sit side by side in row p,
+# counted from the north, so the four pipelines are stacked and the overflow
+# table and result FIFOs sit between them. In the wider-than-tall outline the
+# same design left M2, M4 and M6 full while the vertical layers were half used
+# (runs R3 and F1).
 set west_column  [expr {0.09 * $core_width}]
 set east_column  [expr {0.09 * $core_width}]
-set north_strip  [expr {0.12 * $core_height}]
-set south_strip  [expr {0.12 * $core_height}]
-set tile_width   [expr {($core_width - $west_column - $east_column) / 4.0}]
+set north_strip  [expr {0.08 * $core_height}]
+set south_strip  [expr {0.08 * $core_height}]
+set tile_width   [expr {($core_width - $west_column - $east_column) / 2.0}]
 set window       [[ord::get_db] findMaster fakeram7_128x64]
 set context      [[ord::get_db] findMaster fakeram7_256x32]
 set window_w     [ord::dbu_to_microns [$window getWidth]]
 set window_h     [ord::dbu_to_microns [$window getHeight]]
 set context_h    [ord::dbu_to_microns [$context getHeight]]
 set pair_h       [expr {2 * $window_h}]
-set north_row_y  [expr {$core_height - $north_strip - $pair_h}]
-set south_row_y  $south_strip
+set row_pitch    [expr {($core_height - $north_strip - $south_strip) / 4.0}]
 
 proc snap {value step} {
   expr {round($value / $step) * $step}
@@ -100,8 +99,8 @@ foreach inst [$block getInsts] {
     error "no bank index in macro name $name"
   }
   set pipe   [expr {$bank % 4}]
-  set column [expr {2 * ($pipe % 2) + $bank / 4}]
-  set tile_y [expr {$pipe < 2 ? $north_row_y : $south_row_y}]
+  set column [expr {$bank / 4}]
+  set tile_y [expr {$south_strip + (3 - $pipe) * $row_pitch + ($row_pitch - $pair_h) / 2}]
   set tile_x [expr {$west_column + $column * $tile_width}]
   if {$master eq "fakeram7_256x32"} {
     place_bank_macro $inst $tile_x [expr {$tile_y + ($pair_h - $context_h) / 2}] MY

@@ -63,6 +63,7 @@ set dont_use_cells {
 }
 
 # ---------------------------------------------------------------- floorplan
+# The aspect ratio is height over width.
 set target_utilization 0.52
 set aspect_ratio       1.5
 set site_name          asap7sc7p5t
