@@ -12,11 +12,13 @@ Arras-MRT design review
 
 The plan was reviewed against the requirements by working concrete cases through
 it, recomputing its budgets and looking for the design's own hazards. Rows R1 to
-R14 come from the review of the plan before design work, and rows C1 to C6 from a
-second review of the tracker's micro-architecture. Rows A1 to A5 are changes made
-to the architecture while the specification was written, which were reviewed in
-the same way. Each fault is given in the following table with its failing case,
-its severity, the fix or the reason for none, and the run that covers it.
+R14 come from the review of the plan before design work, and rows C1 to C6 from
+a second review of the tracker's micro-architecture. Rows A1 to A5 are changes
+made to the architecture while the specification was written, which were
+reviewed in the same way. Rows A6 and A7 are changes of the floorplan that the
+routing runs called for, given with the run that measured them. Each fault is
+given in the following table with its failing case, its severity, the fix or the
+reason for none, and the run that covers it.
 
 ==== ==================================================== ========== ============================================ ==========================
 Case Failing case                                         Severity   Fix, or reason for none                      Covered by
@@ -123,6 +125,14 @@ A5   Base 0 with 1 to 63 received, then 0 and 130 in      Serious    M adds a fa
      successive cycles. M classes 130 as beyond and NACKs            base), which U records when the previous U   +test=back_to_back
      it, but handled in order it lies 66 past the new                consumed its position and NACKs otherwise.
      base 64 and must be recorded.
+A6   Pipeline 0 serves banks 0 and 4, whose tiles stood   Serious    Each pipeline's two tiles side by side in    Run F1, plan F
+     in one column in both rows, so every pipeline                   one row. Overflow 452,613 tracks.
+     spanned the channel. Global routing of the placed
+     block overflowed by 583,244 tracks (run F1).
+A7   With the tiles of A6 in the outline 1.5 times wider  Serious    Outline 1.5 times taller than wide, the four Run F1, plan T
+     than tall, M2, M4 and M6 are 90 to 98% used and the             pipelines stacked in rows. Overflow 175,092
+     vertical layers 31 to 63%, and global routing                   tracks. The rest is open (``signoff/
+     overflows by 452,613 tracks.                                    pending``, mrt:routing).
 ==== ==================================================== ========== ============================================ ==========================
 
 Bench runs are named by their plusargs, and the Murphi models

@@ -511,11 +511,16 @@ Each pipeline adds about 11,600 cells, so even 4 pipelines leave the block well
 above the target of about 50,000 placed instances, which is not met. The RTL
 pipelined for timing (run P5) synthesizes to 93,841 cells, which cover 13,080.7
 um2 with scan flops. The core is (8,587.4 + 13,080.7) / 0.52 = 41,670 um2, which
-at 1.5:1 and rounded to whole sites and rows is 250.0 x 166.9 um (52.4%
-utilization). A margin of 2.16 um (eight rows) on each side holds the pins and
-their buffers, which gives a die of 254.3 x 171.2 um. The region and tile sizes
-below were derived from the plan's estimate. The flow sets them from the core
-with the same shares (``flow/mrt/floorplan.tcl``).
+at 1.5:1 and rounded to whole sites and rows is 166.7 um wide and 250.3 um tall
+(52.4% utilization). A margin of 2.16 um (eight rows) on each side holds the
+pins and their buffers, which gives a die of 171.0 x 254.6 um. The flow sets
+the regions and tiles below from the core (``flow/mrt/floorplan.tcl``).
+
+The requirements give the outline as a rectangle of about 1.5:1 and fix only
+the pin edges. The outline is taller than wide, because the same design in an
+outline 1.5 times wider than tall filled M2, M4 and M6 while the vertical
+layers were half used. Global routing of the placed block then overflowed by
+452,613 tracks, against 175,092 in the taller outline (run F1).
 
 9.2 Regions
 -----------
@@ -523,47 +528,48 @@ with the same shares (``flow/mrt/floorplan.tcl``).
 The data flow sets the plan. Descriptors and feedback enter west, acks leave
 north, requests and grants use the east edge, and APB enters south. The regions
 are placed as in the following table, in core coordinates with the origin at the
-southwest corner. Density is the estimated cell area over the free area.
+southwest corner of the 166.7 x 250.3 um core.
 
-=========== ============== ============= ================================ =========== =======
-Region      x (um)         y (um)        Contents                         Cells (um2) Density
-=========== ============== ============= ================================ =========== =======
-Control     0 to 217.4     0 to 17.4     APB bridge, registers, counters, 650         17%
-                                         reset synchronizers
-Dispatch    0 to 19.6      17.4 to 127.6 rx and fb input stages, bank and 750         35%
-                                         merge queues, initialization
-South tiles 19.6 to 197.8  17.4 to 60.6  Banks 4 to 7                     4 x 400     47%
-Channel     19.6 to 197.8  60.6 to 84.4  Overflow table, result FIFOs,    1,800       42%
-                                         clock trunk
-North tiles 19.6 to 197.8  84.4 to 127.6 Banks 0 to 3                     4 x 400     47%
-Sprayer     197.8 to 217.4 17.4 to 127.6 Path table, selector, tx input   1,000       46%
-                                         stage, grant output stage
-Ack merge   0 to 217.4     127.6 to 145  Ack arbiter, spare entry, ack    250         7%
-                                         output register
-=========== ============== ============= ================================ =========== =======
+=========== ============== ============== ==========================================
+Region      x (um)         y (um)         Contents
+=========== ============== ============== ==========================================
+Control     0 to 166.7     0 to 20.0      APB bridge, registers, counters, reset
+                                          synchronizers
+Dispatch    0 to 15.0      20.0 to 230.3  rx and fb input stages, bank and merge
+                                          queues, initialization
+Tile rows   15.0 to 151.7  20.0 to 230.3  Four rows, one pipeline each, pipeline 0
+                                          north; overflow table and result FIFOs
+                                          between the rows and in the tiles
+Sprayer     151.7 to 166.7 20.0 to 230.3  Path table, selector, tx input stage,
+                                          grant output stage
+Ack merge   0 to 166.7     230.3 to 250.3 Ack arbiter, spare entry, ack output
+                                          register
+=========== ============== ============== ==========================================
 
-The west and east columns take 9% of the core width each and the strips 12% of
-its height each. The tile rows sit against the strips, and the channel takes the
-rest of the height. The densities rest on the estimate and will move with the
-first placement. The tiles are the fullest regions, and their logic spreads into
-the channel and the strips, which have room to spare.
+The west and east columns take 9% of the core width each and the strips 8% of
+its height each. Only the macros are placed by the plan. The placer is free to
+move the logic, and it puts the sprayer in the west part of the core, next to
+the feedback pins, and the tracker in the rest (run F1 in ``runs/``).
 
 9.3 Tiles and macros
 --------------------
 
-Each tile is 44.57 um wide and 43.2 um tall and holds one bank: its context macro
-on the west side, its update pipeline in the middle and its two window macros
-stacked on the east side. Tile column c (0 to 3) starts at x = 19.6 + 44.57c and
-holds bank c in the north row and bank c + 4 in the south row. The parts of a
-tile are placed as in the following table, snapped to the site and row grid.
+Each tile is 68.35 um wide and 43.2 um tall and holds one bank: its context macro
+on the west side, space for pipeline logic in the middle and its two window
+macros stacked on the east side. Update pipeline p serves banks p and p + 4, and
+their two tiles sit side by side in row p, counted from the north. The rows are
+52.56 um apart, and row p starts at y = 24.7 + 52.56(3 - p). The west tile of a
+row holds bank p and starts at x = 15.0, and the east tile holds bank p + 4 and
+starts at x = 83.35. The parts of a tile are placed as in the following table,
+snapped to the site and row grid.
 
 ============== ========================== ====================== =============
 Item           x from tile west edge (um) y from row bottom (um) Orientation
 ============== ========================== ====================== =============
 Context macro  0 to 8.36                  0.6 to 42.6            MY, pins east
-Pipeline logic 10.36 to 25.83             0 to 43.2              .
-Window low     27.83 to 44.55             0 to 21.6              R0, pins west
-Window high    27.83 to 44.55             21.6 to 43.2           R0, pins west
+Pipeline logic 10.36 to 49.6              0 to 43.2              .
+Window low     51.6 to 68.3               0 to 21.6              R0, pins west
+Window high    51.6 to 68.3               21.6 to 43.2           R0, pins west
 ============== ========================== ====================== =============
 
 All macro pins are on the macro's west edge on M4. The window macros are placed
@@ -600,28 +606,28 @@ South clk, rst_n, pclk, presetn, APB, scan_en, 102  M5    clk fixed 0.6 um from 
 
 clk enters at the west end of the south edge, and the far corner of the macro
 field is about 360 um of wire away. A planned trunk runs north from the pin
-through the dispatch column to the channel (y = 72.5 um) and east along the
-channel to the sprayer, about 270 um. Taps leave the trunk as in the following
-table, and the tool builds the tree below each tap.
+along the west edge of the tile rows (x = 15 um) to the ack merge strip, about
+230 um. Taps leave the trunk as in the following table, and the tool builds the
+tree below each tap.
 
 ============== =================================== ==================================================
 Tap            Leaves the trunk at                 Feeds
 ============== =================================== ==================================================
 Control        The south end, near the pin         clk logic of the south strip (registers, counters,
                                                    reset synchronizer)
-Dispatch       The west end of the channel         Input stages of rx and fb, queues, initialization
-Columns 0 to 3 The channel, at the middle of each  Flops and SRAM clock pins of the north and south
-               tile column                         tile of the column
-Channel        Along the channel                   Overflow table and result FIFOs
-North strip    The channel between columns 1 and 2 Ack merge and ack output register, over the north
-                                                   tile row on M7
-Sprayer        The east end                        Sprayer, tx input stage and grant output stage
+Dispatch       Its middle, westwards               Input stages of rx and fb, queues, initialization
+Rows 0 to 3    The gap below each tile row,        Flops and SRAM clock pins of the row's two tiles
+               eastwards
+Gaps           Between the tile rows               Overflow table and result FIFOs
+North strip    The north end                       Ack merge and ack output register
+Sprayer        The gap between rows 1 and 2,       Sprayer, tx input stage and grant output stage
+               eastwards on M7
 ============== =================================== ==================================================
 
 The SRAM clock pins hang on the register tree of their tile, not on a tree of
 their own, so each macro is clocked with its pipeline's flops. The north-strip
-tap rises over the tile row on its own, and the ack output registers do not take
-the delay of a tile tree. pclk has a small tree of its own in the control strip.
+tap ends the trunk, and the ack output registers do not take the delay of a
+tile tree. pclk has a small tree of its own in the control strip.
 
 The trunk above is the plan. The tree that the flow builds (``flow/mrt/clock.tcl``)
 has no hand-placed trunk yet. The tool builds an H-tree from the pin over

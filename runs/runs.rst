@@ -38,8 +38,12 @@ R2    d920e8c to f765792        detailed    0.0 at    .           +10.0 at 659,0
                                 of memory
 C3    36b593c, R2 placement     clock tree  0.0       0.0         +10.0    .        .         58.2%         cts_c3.rst
 P7    f765792, CI               placement   0.0       0.0         .        .        .         57.7%         .
-R3    e5af40d, make             global      -352.5    -439.6      -192.7   659,337  .         58.6% at      route_r3.rst
-                                route                                                         the tree
+R3    e5af40d, make             detailed    -352.5    -439.6      -192.7   659,337  .         58.6% at      route_r3.rst
+                                route,      at global             at global                   the tree
+                                stopped     route                 route
+F1    d9b0508, plans A to F     placement,  +0.7      0.0         .        452,613  .         117,776       floorplan_f1.rst
+                                global                                     (plan F)           cells
+                                route                                                         (plan F)
 ===== ========================= =========== ========= =========== ======== ======== ========= ============= =================
 
 The function runs are recorded in ``function_b1.rst`` (bench, mutants and
