@@ -41,9 +41,14 @@ P7    f765792, CI               placement   0.0       0.0         .        .    
 R3    e5af40d, make             detailed    -352.5    -439.6      -192.7   659,337  .         58.6% at      route_r3.rst
                                 route,      at global             at global                   the tree
                                 stopped     route                 route
-F1    d9b0508, plans A to F     placement,  +0.7      0.0         .        452,613  .         117,776       floorplan_f1.rst
-                                global                                     (plan F)           cells
-                                route                                                         (plan F)
+F1    d9b0508, plans A to T     placement,  +0.6      0.0         .        175,092  .         114,530       floorplan_f1.rst
+                                global                                     (plan T)           cells
+                                route                                                         (plan T)
+R5    2f0ed60, make signoff;    detailed    -466.1    -208.3      -98.4    172,617  535,234   56.6% at      route_r5.rst
+      ffbf0e4 for detailed      route,      at global at global   at       at 61.4% after     the tree
+      route                     stopped     route     route       global   usage    pass 0
+                                                                  route             (first
+                                                                                    attempt)
 ===== ========================= =========== ========= =========== ======== ======== ========= ============= =================
 
 The function runs are recorded in ``function_b1.rst`` (bench, mutants and
