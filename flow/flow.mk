@@ -26,7 +26,7 @@ export MRT_RTL_FILES MRT_SDC_FILES MRT_THREADS
 export MRT_BUILD_DIR    := $(MRT_BUILD)
 export MRT_PLATFORM_DIR := $(MRT_PLATFORM)
 
-.PHONY: platform synth floorplan place cts global_route detail_route eco finish gds views layout_picture mrt_force
+.PHONY: platform synth floorplan place cts global_route detail_route eco finish gds views layout_picture gds_picture mrt_force
 
 platform:       $(MRT_PLATFORM).done
 synth:          $(MRT_BUILD)/1_synth.v
@@ -40,6 +40,7 @@ finish:         $(MRT_BUILD)/6_final.odb
 gds:            $(MRT_BUILD)/6_final.gds
 views:          $(MRT_BUILD)/views/mrt_SS.lib $(MRT_BUILD)/views/mrt_FF.lib
 layout_picture: $(MRT_BUILD)/layout.png
+gds_picture:    $(MRT_BUILD)/6_final.png
 
 # ---------------------------------------------------------------- helpers
 # $(call mrt_stamp,files,extra text)
@@ -138,6 +139,11 @@ $(MRT_BUILD)/views/mrt_FF.lib: $(MRT_BUILD)/6_final.odb flow/stages/views.tcl
 # ---------------------------------------------------------------- picture
 $(MRT_BUILD)/layout.png: $(MRT_BUILD)/3_place.odb scripts/layout_picture.py
 	$(OPENROAD) -python -exit -no_splash scripts/layout_picture.py -- $< $@
+
+# Every layer of the final GDS, as KLayout draws it.
+PYTHON_EXE ?= python3
+$(MRT_BUILD)/6_final.png: $(MRT_BUILD)/6_final.gds scripts/gds_picture.py
+	$(PYTHON_EXE) scripts/gds_picture.py $< $@
 
 # Detailed routing of the flat block takes hours.
 $(MRT_BUILD)/5_2_route.odb: MRT_TIMEOUT = 18000

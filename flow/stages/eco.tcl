@@ -42,9 +42,10 @@ proc cell_states {} {
 log_step "extraction"
 extract_routed
 write_timing_reports 5_3_eco_before
+# STA gives slack in seconds; format_time prints it in the SDC's unit (ps).
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack  [sta::worst_slack_cmd min]
-puts [format "routed setup slack %.1f, hold slack %.1f" $setup_slack $hold_slack]
+puts "routed setup slack [sta::format_time $setup_slack 1], hold slack [sta::format_time $hold_slack 1]"
 
 # ---------------------------------------------------------------- router violations
 # The ECO reroutes what it touches and needs a clean route to start from. With
@@ -53,7 +54,7 @@ set channel [open [stage_report 5_2_route_drc.rpt]]
 set router_violations [regexp -all -line {^violation type} [read $channel]]
 close $channel
 if {$router_violations > 0} {
-  puts "ECO skipped: $router_violations router violations in 5_2_route_drc.rpt"
+  puts "ECO skipped: router violations left ($router_violations listed in 5_2_route_drc.rpt, which the router caps at 10,000 a type)"
   write_db [file join $build_dir 5_3_eco.odb]
   design_area_report 5_3_eco
   exit
