@@ -30,8 +30,12 @@ checks: place
 # ---------------------------------------------------------------- final design
 # The sign-off run and the project's own scripts all run, and the target
 # fails afterwards if any of them failed.
-final_checks: finish scan_shift reset_xcheck clock_tree
-	sh scripts/check_all.sh final
+# Each runs even when one before it fails (run R6 stopped after the clock tree).
+final_checks: finish
+	status=0; \
+	for check in scan_shift reset_xcheck clock_tree; do $(MAKE) $$check || status=1; done; \
+	sh scripts/check_all.sh final || status=1; \
+	exit $$status
 
 # Each simulation is also run on a copy of the netlist with a fault put in,
 # and must report it.
