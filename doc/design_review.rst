@@ -146,21 +146,25 @@ for the tracker, sections 7 and 8 for the APB bridge and the resets, and section
 
 The rows covered by the bench, the Murphi models and placed timing have passed
 as given in the verification plan. The rows that wait for layout stand as given
-in the following table, after the first full pass (runs R2 and C3).
+in the following table, after the first full pass from a clean checkout (run
+R6, ``runs/route_r6.rst``).
 
 ==== =========================================================================
 Case State
 ==== =========================================================================
-R7   The four-state reset simulation passed on the netlist of run R2, with no
+R7   The four-state reset simulation passed on run R6's final netlist, with no
      unknown control output in its seven phases.
 C5   As for R7.
 A4   As for R7. The simulation holds each reset for at least 100 ns.
-R8   Not yet judged. Shift-mode timing needs a routed database, and run R2
-     stops at global routing. Hold in the flow is repaired with scan_en free.
-R10  Run R2 placed 117,985 instances against the plan's 50,000 or so.
-R12  The project's clock script read 68.5 ps from the mean at SS on run R2's
-     tree, and 24.1 ps on the tree of run C3 (placement parasitics). The
-     sign-off clock check needs a routed database.
-R14  Not yet judged. Power and IR need extracted wires.
+R8   Shift-mode setup is met in run R6; shift-mode hold misses by 234.7 ps at
+     SS on the scan_en paths to the SE pins, with the rest of the routed
+     timing (``signoff/pending``, mrt:slack).
+R10  Run R6 placed 114,530 instances against the plan's 50,000 or so.
+R12  The sign-off read a port register skew of 80.9 ps at SS against 47.05 ps,
+     and the project's clock script 84.7 ps from the mean against the plan's
+     30 ps, both on run R6's routed parasitics. Open (mrt:clocks, clock_tree).
+R14  Run R6: 136.96 mW from the workload run (an estimate on the abstract SRAM
+     models) and a static drop of 1.47% of VDD; the sign-off's power and IR
+     checks passed their items.
 ==== =========================================================================
 

@@ -15,10 +15,9 @@ port, delivered as a hard macro. The NIC holds two instances, one per port. Each
 instance has its own clocks, resets, APB port and scan chains, and the two share
 nothing.
 
-The die is 171.0 um wide and 254.6 um tall after trial synthesis, with 464
-signal pins and its supply on M9 straps (specification, sections 9 and 11). The
-outline is not fixed until RTL freeze, and the abstract may change size before
-then.
+The die is 171.0 um wide and 254.6 um tall, with 464 signal pins and its
+supply on M9 straps (specification, sections 9 and 11). The outline is fixed
+at RTL freeze (specification, section 9.1).
 
 2. Clocks
 =========

@@ -41,7 +41,7 @@ Sustained arrival rate At least 531 M fragments/s               Section 13.4
 Update pipelines       UPDATE_PIPES = 4 (4 to 8 allowed)        Section 3, trial synthesis
 SRAM macros            16 fakeram7_128x64 and 8 fakeram7_256x32 Section 4
 Placed instances       About 50,000                             Requirement, not met (9.1)
-Core                   250.0 x 166.9 um at 52% utilization      Trial synthesis, not frozen (9.1)
+Core                   166.7 x 250.3 um at 52% utilization      Fixed at RTL freeze (9.1)
 SLVT share             At most 35% of cells                     Requirement
 ====================== ======================================== ==================================
 
@@ -491,8 +491,15 @@ not end on the first stage of a synchronizer.
 -----------
 
 The outline follows from the macro area and the cell area of the first
-synthesis with scan flops, at 52% utilization and 1.5:1. It is fixed at RTL
-freeze, which has not been declared.
+synthesis with scan flops, at 52% utilization and 1.5:1. The RTL is frozen at
+commit b5afc9b (the files under ``rtl/`` have not changed since), after the
+first full pass from a clean checkout (run R6 in ``runs/``), and the outline
+below is fixed from then on: core 166.698 x 250.290 um, die 171.0 x 254.6 um.
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test, which its commit names. Run R6 leaves two such reasons open: the
+block is more than twice the target of about 50,000 placed instances, and the
+long nets between the update pipelines and the overflow table miss setup by
+650.3 ps on routed parasitics (``signoff/pending``).
 
 The macros cover 16 x 16.72 x 21.60 + 8 x 8.36 x 42.00 = 5,778.4 + 2,809.0 =
 8,587.4 um2. The plan estimated 7,800 um2 of cells for eight pipelines, which

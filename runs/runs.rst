@@ -49,6 +49,9 @@ R5    2f0ed60, make signoff;    detailed    -466.1    -208.3      -98.4    172,6
       route                     stopped     route     route       global   usage    pass 0
                                                                   route             (first
                                                                                     attempt)
+R6    fc7cc03, make signoff     sign-off,   -650.3    -607.6      -234.7   172,617  535,234   56.6% at      route_r6.rst
+      from a clean clone        GDS         routed    routed      shift    at 61.4% after     the tree
+                                                                  SS       usage    pass 0
 ===== ========================= =========== ========= =========== ======== ======== ========= ============= =================
 
 The function runs are recorded in ``function_b1.rst`` (bench, mutants and
