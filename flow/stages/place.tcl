@@ -27,9 +27,22 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_si
 # A first pass without pins lets the pins follow their logic along each edge.
 # The second is also routability driven, because the timing-driven placement
 # alone left 108,000 horizontal overflows at global route (run R1).
+# ---------------------------------------------------------------- centre band
+# The overflow table and the lookups of the four pipelines meet in the middle
+# of the field, and global routing overflowed over them in a band down the
+# centre line (run R7). The global placer holds a band over the whole height
+# at half density, which stretches the table north to south and turns its
+# traffic onto the vertical layers. The blockage is removed before any
+# legalization, because the detailed placer treats it as a full one.
+set band_blockage [odb::dbBlockage_create [ord::get_db_block] \
+  [ord::microns_to_dbu 62.0]  [ord::microns_to_dbu $core_margin] \
+  [ord::microns_to_dbu 125.0] [ord::microns_to_dbu [expr {$die_height - $core_margin}]]]
+$band_blockage setMaxDensity 50
+
 global_placement -skip_io -density $place_density
 source [file join $design_root flow mrt pins.tcl]
 global_placement -timing_driven -routability_driven -density $place_density
+odb::dbBlockage_destroy $band_blockage
 
 # ---------------------------------------------------------------- scan chains
 log_step "scan chains"
