@@ -62,6 +62,9 @@ R7    120cd06, edge columns,    global      -231.1    -160.8      -36.1    17,38
       clean clone               route, no   at global at global   at       at 47.5%           the tree
                                 repair      route     route       global   usage
                                                                   route
+F3    120cd06 floorplan, centre placement,  -113.3    -8.7        .        2,276    .         105,785       floorplan_f3.rst
+      band plans Q7 to Q13;     global                                     (Q13)              cells
+      Q13 taken in fa961da      route                                                         (Q13)
 ===== ========================= =========== ========= =========== ======== ======== ========= ============= =================
 
 The function runs are recorded in ``function_b1.rst`` (bench, mutants and
