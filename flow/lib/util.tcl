@@ -18,6 +18,40 @@ proc read_libraries {corners} {
   }
 }
 
+# Each mode gets a scene at every corner (func_slow, shift_fast and so on),
+# so that one session times and repairs both modes. The libraries are read
+# ahead of the database, the scenes and constraints after it.
+proc read_scene_libraries {corners} {
+  set ::scene_libraries [dict create]
+  foreach corner $corners {
+    dict set ::scene_libraries $corner [concat [stdcell_libs $corner $::vt_flavors] [macro_libs]]
+  }
+  foreach file [lsort -unique [concat {*}[dict values $::scene_libraries]]] {
+    read_liberty $file
+  }
+}
+
+# A mode read a second time keeps its scenes and takes its constraints again,
+# as after the clock tree.
+proc read_modes {mode_files} {
+  dict for {mode files} $mode_files {
+    set_mode $mode
+    dict for {corner libraries} $::scene_libraries {
+      if {"${mode}_$corner" ni [get_scenes *]} {
+        define_scene ${mode}_$corner -mode $mode -liberty $libraries
+      }
+    }
+    # The port helper refuses a second input delay with a reference pin on
+    # one port, since OpenSTA crashes once such a delay is replaced. Each
+    # mode keeps delays of its own, so the record of the mode before is
+    # cleared.
+    if {[info exists ::clock_arrival::referenced]} {
+      set ::clock_arrival::referenced {}
+    }
+    read_constraints $files
+  }
+}
+
 proc set_parasitics {} {
   source [file join $::platform_dir setRC.tcl]
   # The platform gives M8 and M9 no resistance, which stops the grid checks.
@@ -206,6 +240,28 @@ proc write_timing_reports {stage} {
   report_worst_slack -max -digits 1 >> [stage_report ${stage}_wns.rpt]
   report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > [stage_report ${stage}_drv.rpt]
+}
+
+# Worst setup and hold slack with their totals, a line for each scene, and
+# the electrical misses.
+proc write_scene_slacks {stage} {
+  set lines {}
+  foreach scene [get_scenes *] {
+    set line [format "%-12s" $scene]
+    foreach side {-max -min} label {setup hold} {
+      append line [format "  %s %8.1f ps, total %10.1f ps" $label \
+        [worst_slack -scene $scene $side] [total_negative_slack -scene $scene $side]]
+    }
+    lappend lines $line
+  }
+  # OpenSTA's fanout count crashes with several modes, so fanout is left to
+  # the timing reports.
+  lappend lines [format "max slew %d pins, max capacitance %d pins" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  set channel [open [stage_report ${stage}_scenes.rpt] w]
+  puts $channel [join $lines \n]
+  close $channel
+  puts [join $lines \n]
 }
 
 proc design_area_report {stage} {
