@@ -32,14 +32,23 @@ proc read_scene_libraries {corners} {
 }
 
 # A mode read a second time keeps its scenes and takes its constraints again,
-# as after the clock tree.
+# as after the clock tree. The first mode is left as the command mode.
 proc read_modes {mode_files} {
+  set corners [dict keys $::scene_libraries]
   dict for {mode files} $mode_files {
-    set_mode $mode
-    dict for {corner libraries} $::scene_libraries {
-      if {"${mode}_$corner" ni [get_scenes *]} {
-        define_scene ${mode}_$corner -mode $mode -liberty $libraries
+    if {"${mode}_[lindex $corners 0]" ni [get_scenes *]} {
+      set_mode $mode
+      foreach corner $corners {
+        define_scene ${mode}_$corner -mode $mode -liberty [dict get $::scene_libraries $corner]
       }
+    } else {
+      # set_mode does not return to a mode that exists, and read_sdc -mode
+      # neither, so the constraints went to the mode read last. The command
+      # scene selects the mode instead.
+      sta::set_cmd_scene [sta::find_scene ${mode}_[lindex $corners 0]]
+    }
+    if {[sta::cmd_mode_name] ne $mode} {
+      error "read_modes: command mode is [sta::cmd_mode_name], not $mode"
     }
     # The port helper refuses a second input delay with a reference pin on
     # one port, since OpenSTA crashes once such a delay is replaced. Each
@@ -50,6 +59,7 @@ proc read_modes {mode_files} {
     }
     read_constraints $files
   }
+  sta::set_cmd_scene [sta::find_scene [lindex [dict keys $mode_files] 0]_[lindex $corners 0]]
 }
 
 proc set_parasitics {} {
