@@ -8,13 +8,21 @@ source [file join $design_root flow lib util.tcl]
 set_thread_count $thread_count
 file mkdir $report_dir
 
+# ---------------------------------------------------------------- settings
+set mode_sdc [dict create \
+  func  $sdc_files \
+  shift [list [file join $design_root constraints mrt_shift.sdc]]]
+set hold_margin 10
+
 # ---------------------------------------------------------------- design
 log_step "design"
 suppress_message STA 1212
 read_technology
-read_libraries $corner_names
+read_scene_libraries $corner_names
 read_db [file join $build_dir 3_place.odb]
-read_constraints $sdc_files
+# Both modes are read ahead of the tree, since the wire parasitics are sized
+# to the scenes at hand and a scene added later stopped the estimate.
+read_modes $mode_sdc
 set_parasitics
 set_cell_limits
 
@@ -25,24 +33,25 @@ source [file join $design_root flow mrt clock.tcl]
 # Port budgets follow the built tree, so the constraints are read again
 # before any timing repair.
 set ::clock_tree_built 1
-read_constraints $sdc_files
+read_modes $mode_sdc
 detailed_placement
 estimate_parasitics -placement
-report_clock_skew -digits 1
+report_clock_skew -digits 1 -scenes {func_slow func_fast}
 report_clock_min_period
+write_scene_slacks 4_cts_before_repair
 write_timing_reports 4_cts_before_repair
 
 # ---------------------------------------------------------------- repair
 log_step "setup repair"
+set cells_before [llength [[ord::get_db_block] getInsts]]
 repair_timing -setup -skip_last_gasp
+set cells_setup [llength [[ord::get_db_block] getInsts]]
+puts "setup repair: [expr {$cells_setup - $cells_before}] cells added"
 
-# Shift paths need hold repair as well, so scan_en is released while hold is
-# repaired at both corners.
 log_step "hold repair"
-set hold_margin 10
-unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
+set cells_hold [llength [[ord::get_db_block] getInsts]]
+puts "hold repair: [expr {$cells_hold - $cells_setup}] cells added"
 
 # ---------------------------------------------------------------- legalize
 log_step "legalize"
@@ -54,7 +63,8 @@ check_supplies
 # ---------------------------------------------------------------- reports
 log_step "reports"
 estimate_parasitics -placement
-report_clock_skew -digits 1
+report_clock_skew -digits 1 -scenes {func_slow func_fast}
+write_scene_slacks 4_cts
 write_timing_reports 4_cts
 design_area_report 4_cts
 write_db [file join $build_dir 4_cts.odb]
