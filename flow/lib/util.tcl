@@ -18,6 +18,50 @@ proc read_libraries {corners} {
   }
 }
 
+# Each mode gets a scene at every corner (func_slow, shift_fast and so on),
+# so that one session times and repairs both modes. The libraries are read
+# ahead of the database, the scenes and constraints after it.
+proc read_scene_libraries {corners} {
+  set ::scene_libraries [dict create]
+  foreach corner $corners {
+    dict set ::scene_libraries $corner [concat [stdcell_libs $corner $::vt_flavors] [macro_libs]]
+  }
+  foreach file [lsort -unique [concat {*}[dict values $::scene_libraries]]] {
+    read_liberty $file
+  }
+}
+
+# A mode read a second time keeps its scenes and takes its constraints again,
+# as after the clock tree. The first mode is left as the command mode.
+proc read_modes {mode_files} {
+  set corners [dict keys $::scene_libraries]
+  dict for {mode files} $mode_files {
+    if {"${mode}_[lindex $corners 0]" ni [get_scenes *]} {
+      set_mode $mode
+      foreach corner $corners {
+        define_scene ${mode}_$corner -mode $mode -liberty [dict get $::scene_libraries $corner]
+      }
+    } else {
+      # set_mode does not return to a mode that exists, and read_sdc -mode
+      # neither, so the constraints went to the mode read last. The command
+      # scene selects the mode instead.
+      sta::set_cmd_scene [sta::find_scene ${mode}_[lindex $corners 0]]
+    }
+    if {[sta::cmd_mode_name] ne $mode} {
+      error "read_modes: command mode is [sta::cmd_mode_name], not $mode"
+    }
+    # The port helper refuses a second input delay with a reference pin on
+    # one port, since OpenSTA crashes once such a delay is replaced. Each
+    # mode keeps delays of its own, so the record of the mode before is
+    # cleared.
+    if {[info exists ::clock_arrival::referenced]} {
+      set ::clock_arrival::referenced {}
+    }
+    read_constraints $files
+  }
+  sta::set_cmd_scene [sta::find_scene [lindex [dict keys $mode_files] 0]_[lindex $corners 0]]
+}
+
 proc set_parasitics {} {
   source [file join $::platform_dir setRC.tcl]
   # The platform gives M8 and M9 no resistance, which stops the grid checks.
@@ -206,6 +250,28 @@ proc write_timing_reports {stage} {
   report_worst_slack -max -digits 1 >> [stage_report ${stage}_wns.rpt]
   report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > [stage_report ${stage}_drv.rpt]
+}
+
+# Worst setup and hold slack with their totals, a line for each scene, and
+# the electrical misses.
+proc write_scene_slacks {stage} {
+  set lines {}
+  foreach scene [get_scenes *] {
+    set line [format "%-12s" $scene]
+    foreach side {-max -min} label {setup hold} {
+      append line [format "  %s %8.1f ps, total %10.1f ps" $label \
+        [worst_slack -scene $scene $side] [total_negative_slack -scene $scene $side]]
+    }
+    lappend lines $line
+  }
+  # OpenSTA's fanout count crashes with several modes, so fanout is left to
+  # the timing reports.
+  lappend lines [format "max slew %d pins, max capacitance %d pins" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  set channel [open [stage_report ${stage}_scenes.rpt] w]
+  puts $channel [join $lines \n]
+  close $channel
+  puts [join $lines \n]
 }
 
 proc design_area_report {stage} {
