@@ -18,6 +18,7 @@ PYTHON_EXE    ?= python3
 
 MRT_RTL       := $(if $(MRT_RTL_FILES),$(MRT_RTL_FILES),$(shell sed -n '/"files"/,/]/p' design.json | grep -o 'rtl/[^"]*'))
 MRT_SDC       := $(if $(MRT_SDC_FILES),$(MRT_SDC_FILES),constraints/mrt_func.sdc)
+MRT_SHIFT_SDC := constraints/mrt_shift.sdc
 MRT_SETUP     := flow/mrt/setup.tcl flow/lib/libraries.tcl
 MRT_FLOW_LIB  := flow/lib/util.tcl flow/lib/scan.tcl
 MRT_OVERRIDES := rtl=$(MRT_RTL_FILES) sdc=$(MRT_SDC_FILES) threads=$(MRT_THREADS)
@@ -103,34 +104,34 @@ $(MRT_BUILD)/3_place.odb: $(MRT_STAMPS)/place.sum
 
 # ---------------------------------------------------------------- clock tree
 $(MRT_STAMPS)/cts.sum: mrt_force $(MRT_BUILD)/3_place.odb
-	$(call mrt_stamp,$(MRT_BUILD)/3_place.odb $(MRT_SDC) flow/stages/cts.tcl flow/mrt/clock.tcl $(MRT_SETUP) $(MRT_FLOW_LIB) $(MRT_PLATFORM).done,$(MRT_OVERRIDES))
+	$(call mrt_stamp,$(MRT_BUILD)/3_place.odb $(MRT_SDC) $(MRT_SHIFT_SDC) flow/stages/cts.tcl flow/mrt/clock.tcl $(MRT_SETUP) $(MRT_FLOW_LIB) $(MRT_PLATFORM).done,$(MRT_OVERRIDES))
 
 $(MRT_BUILD)/4_cts.odb: $(MRT_STAMPS)/cts.sum
 	$(call mrt_run,4_cts,$(OPENROAD) -no_init -no_splash -exit flow/stages/cts.tcl)
 
 # ---------------------------------------------------------------- routing
 $(MRT_STAMPS)/global_route.sum: mrt_force $(MRT_BUILD)/4_cts.odb
-	$(call mrt_stamp,$(MRT_BUILD)/4_cts.odb $(MRT_SDC) flow/stages/global_route.tcl $(MRT_SETUP) $(MRT_FLOW_LIB) $(MRT_PLATFORM).done,$(MRT_OVERRIDES))
+	$(call mrt_stamp,$(MRT_BUILD)/4_cts.odb $(MRT_SDC) $(MRT_SHIFT_SDC) flow/stages/global_route.tcl $(MRT_SETUP) $(MRT_FLOW_LIB) $(MRT_PLATFORM).done,$(MRT_OVERRIDES))
 
 $(MRT_BUILD)/5_1_grt.odb: $(MRT_STAMPS)/global_route.sum
 	$(call mrt_run,5_1_grt,$(OPENROAD) -no_init -no_splash -exit flow/stages/global_route.tcl)
 
 $(MRT_STAMPS)/detail_route.sum: mrt_force $(MRT_BUILD)/5_1_grt.odb
-	$(call mrt_stamp,$(MRT_BUILD)/5_1_grt.odb $(MRT_SDC) flow/stages/detail_route.tcl $(MRT_SETUP) $(MRT_FLOW_LIB) $(MRT_PLATFORM).done,$(MRT_OVERRIDES))
+	$(call mrt_stamp,$(MRT_BUILD)/5_1_grt.odb $(MRT_SDC) $(MRT_SHIFT_SDC) flow/stages/detail_route.tcl $(MRT_SETUP) $(MRT_FLOW_LIB) $(MRT_PLATFORM).done,$(MRT_OVERRIDES))
 
 $(MRT_BUILD)/5_2_route.odb: $(MRT_STAMPS)/detail_route.sum
 	$(call mrt_run,5_2_route,$(OPENROAD) -no_init -no_splash -exit flow/stages/detail_route.tcl)
 
 # ---------------------------------------------------------------- ECO on the routed database
 $(MRT_STAMPS)/eco.sum: mrt_force $(MRT_BUILD)/5_2_route.odb
-	$(call mrt_stamp,$(MRT_BUILD)/5_2_route.odb $(MRT_SDC) flow/stages/eco.tcl $(MRT_SETUP) $(MRT_FLOW_LIB) $(MRT_PLATFORM).done,$(MRT_OVERRIDES))
+	$(call mrt_stamp,$(MRT_BUILD)/5_2_route.odb $(MRT_SDC) $(MRT_SHIFT_SDC) flow/stages/eco.tcl $(MRT_SETUP) $(MRT_FLOW_LIB) $(MRT_PLATFORM).done,$(MRT_OVERRIDES))
 
 $(MRT_BUILD)/5_3_eco.odb: $(MRT_STAMPS)/eco.sum
 	$(call mrt_run,5_3_eco,$(OPENROAD) -no_init -no_splash -exit flow/stages/eco.tcl)
 
 # ---------------------------------------------------------------- final database, GDS and views
 $(MRT_STAMPS)/finish.sum: mrt_force $(MRT_BUILD)/5_3_eco.odb
-	$(call mrt_stamp,$(MRT_BUILD)/5_3_eco.odb $(MRT_SDC) flow/stages/finish.tcl $(MRT_SETUP) $(MRT_FLOW_LIB) $(MRT_PLATFORM).done,$(MRT_OVERRIDES))
+	$(call mrt_stamp,$(MRT_BUILD)/5_3_eco.odb $(MRT_SDC) $(MRT_SHIFT_SDC) flow/stages/finish.tcl $(MRT_SETUP) $(MRT_FLOW_LIB) $(MRT_PLATFORM).done,$(MRT_OVERRIDES))
 
 $(MRT_BUILD)/6_final.odb: $(MRT_STAMPS)/finish.sum
 	$(call mrt_run,6_finish,$(OPENROAD) -no_init -no_splash -exit flow/stages/finish.tcl)
