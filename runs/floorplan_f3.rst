@@ -97,7 +97,8 @@ and at the east column's middle gap.
 Plan Q13 was taken (commit fa961da). Its cost is wire (2.09 m against 1.68 m,
 +24%) and 5,564 cells of repair buffers (+5.6%), with utilization at 54.2%
 after placement. The units no longer keep the quadrants of specification
-section 9.2, which follows run R8's placement. Q13 was placed on 4 threads and
-run R8 places on 8, so its figures differ from R8's. Q13 is not a proof that
+section 9.2, which follows run R8's placement. Run R8, synthesized again and
+placed on 8 threads, gave the same placement as Q13 (its DEF differs only in
+the names of a few synthesized cells). Q13 is not a proof that
 detailed routing converges. Its remaining overflow (769 tracks on M2, 889 on
 M4) is judged again after the tree in run R8.
