@@ -39,7 +39,8 @@ detail_route:   $(MRT_BUILD)/5_2_route.odb
 eco:            $(MRT_BUILD)/5_3_eco.odb
 finish:         $(MRT_BUILD)/6_final.odb
 gds:            $(MRT_BUILD)/6_final.gds
-views:          $(MRT_BUILD)/views/mrt_SS.lib $(MRT_BUILD)/views/mrt_FF.lib
+views:          $(MRT_BUILD)/views/mrt_SS.lib $(MRT_BUILD)/views/mrt_FF.lib $(MRT_BUILD)/views/mrt_TT.lib \
+                $(MRT_BUILD)/views/mrt.lef $(MRT_BUILD)/views/mrt_shift.sdc
 layout_picture: $(MRT_BUILD)/layout.png
 gds_picture:    $(MRT_BUILD)/6_final.png
 
@@ -138,11 +139,20 @@ $(MRT_BUILD)/6_final.odb: $(MRT_STAMPS)/finish.sum
 $(MRT_BUILD)/6_final.gds: $(MRT_BUILD)/6_final.odb flow/stages/gds.sh flow/lib/def_short_ends.py
 	$(call mrt_run,6_gds,sh flow/stages/gds.sh)
 
-$(MRT_BUILD)/views/mrt_SS.lib: $(MRT_BUILD)/6_final.odb flow/stages/views.tcl
-	$(call mrt_run,6_views_slow,env MRT_VIEW_CORNER=slow $(OPENROAD) -no_init -no_splash -exit flow/stages/views.tcl)
+# One session for each timing model, one for the abstract, netlists and func
+# SDC, and one for the shift SDC.
+$(MRT_STAMPS)/views.sum: mrt_force $(MRT_BUILD)/6_final.odb
+	$(call mrt_stamp,$(MRT_BUILD)/6_final.odb $(MRT_BUILD)/6_final.spef $(MRT_SDC) constraints/mrt_shift.sdc flow/stages/views.tcl $(MRT_SETUP) $(MRT_FLOW_LIB) $(MRT_PLATFORM).done,$(MRT_OVERRIDES))
 
-$(MRT_BUILD)/views/mrt_FF.lib: $(MRT_BUILD)/6_final.odb flow/stages/views.tcl
-	$(call mrt_run,6_views_fast,env MRT_VIEW_CORNER=fast $(OPENROAD) -no_init -no_splash -exit flow/stages/views.tcl)
+$(MRT_BUILD)/views/mrt_SS.lib $(MRT_BUILD)/views/mrt_FF.lib $(MRT_BUILD)/views/mrt_TT.lib: \
+  $(MRT_BUILD)/views/mrt_%.lib: $(MRT_STAMPS)/views.sum
+	$(call mrt_run,6_views_$*,env MRT_VIEW=$* $(OPENROAD) -no_init -no_splash -exit flow/stages/views.tcl)
+
+$(MRT_BUILD)/views/mrt.lef: $(MRT_STAMPS)/views.sum $(MRT_BUILD)/6_final.gds
+	$(call mrt_run,6_views_layout,env MRT_VIEW=layout $(OPENROAD) -no_init -no_splash -exit flow/stages/views.tcl)
+
+$(MRT_BUILD)/views/mrt_shift.sdc: $(MRT_STAMPS)/views.sum
+	$(call mrt_run,6_views_shift,env MRT_VIEW=shift $(OPENROAD) -no_init -no_splash -exit flow/stages/views.tcl)
 
 # ---------------------------------------------------------------- picture
 $(MRT_BUILD)/layout.png: $(MRT_BUILD)/3_place.odb scripts/layout_picture.py
