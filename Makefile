@@ -7,7 +7,7 @@ THREADS ?= 8
 SIGNOFF ?= signoff
 CONFIG  := signoff/mrt.toml
 
-.PHONY: all ci bench mutants early checks final_checks scan_shift reset_xcheck clock_tree model signoff clean
+.PHONY: all ci bench mutants early checks final_checks scan_shift reset_xcheck clock_tree check_views model signoff clean
 
 all: place
 
@@ -33,7 +33,7 @@ checks: place
 # Each runs even when one before it fails (run R6 stopped after the clock tree).
 final_checks: finish
 	status=0; \
-	for check in scan_shift reset_xcheck clock_tree; do $(MAKE) $$check || status=1; done; \
+	for check in scan_shift reset_xcheck clock_tree check_views; do $(MAKE) $$check || status=1; done; \
 	sh scripts/check_all.sh final || status=1; \
 	exit $$status
 
@@ -55,6 +55,16 @@ reset_xcheck: finish
 	python3 scripts/reset_xcheck.py build/mrt/6_final.v
 	python3 scripts/reset_xcheck.py build/mrt/6_final.v \
 	  --corrupt reset --workdir build/gatesim/reset_xcheck_corrupt | grep -E 'FAIL: reset_xcheck: [0-9]+ errors'
+
+# Each view is read back by the tool that consumes it and compared with the
+# block. A copy with M8 supply pins and one with every check arc 25 ps late
+# must fail.
+check_views: views
+	$(PYTHON_EXE) scripts/check_views.py
+	$(PYTHON_EXE) scripts/check_views.py --corrupt lef --parts layout --workdir build/mrt/views_bad_lef \
+	  | grep 'FAIL: check_views layout: VSS pins are on M8'
+	$(PYTHON_EXE) scripts/check_views.py --corrupt lib --parts model --corners SS --workdir build/mrt/views_bad_lib \
+	  | grep -E 'FAIL: check_views model: .* setup: model slack'
 
 signoff: gds views
 	status=0; \
