@@ -58,13 +58,17 @@ reset_xcheck: finish
 
 # Each view is read back by the tool that consumes it and compared with the
 # block. A copy with M8 supply pins and one with every check arc 25 ps late
-# must fail.
+# must fail. The damaged copies run even when the views fail.
 check_views: views
-	$(PYTHON_EXE) scripts/check_views.py
-	$(PYTHON_EXE) scripts/check_views.py --corrupt lef --parts layout --workdir build/mrt/views_bad_lef \
-	  | grep 'FAIL: check_views layout: VSS pins are on M8'
-	$(PYTHON_EXE) scripts/check_views.py --corrupt lib --parts model --corners SS --workdir build/mrt/views_bad_lib \
-	  | grep -E 'FAIL: check_views model: .* setup: model slack'
+	status=0; \
+	$(PYTHON_EXE) scripts/check_views.py || status=1; \
+	if $(PYTHON_EXE) scripts/check_views.py --corrupt lef --parts layout --workdir build/mrt/views_bad_lef \
+	  | grep 'FAIL: check_views layout: VSS pins are on M8'; then echo "PASS: M8 supply pins are caught"; \
+	else echo "FAIL: M8 supply pins were not caught"; status=1; fi; \
+	if $(PYTHON_EXE) scripts/check_views.py --corrupt lib --parts model --corners SS --workdir build/mrt/views_bad_lib \
+	  | grep -m 3 -E 'FAIL: check_views model: .* setup: model slack'; then echo "PASS: late check arcs are caught"; \
+	else echo "FAIL: late check arcs were not caught"; status=1; fi; \
+	exit $$status
 
 signoff: gds views
 	status=0; \

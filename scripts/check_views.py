@@ -33,7 +33,7 @@ def run_session(part, corner, views, data, logs, timeout, drivers):
         status = "time-out"
     text = log.read_text(errors="replace")
     for line in text.splitlines():
-        if re.match(r"(model \S+ (input|output) |pins |macros on|worst slack|supply |abstract:|obstructed|mrt\S* +\d+ instances|Found \d+)", line):
+        if re.match(r"(model \S+ (input|output) |pins |macros facing|worst slack|supply |abstract:|obstructed|mrt\S* +\d+ instances|Found \d+)", line):
             print(f"  {line}")
     if status == 0 and f"PASS: check_views {part}" in text:
         return []

@@ -324,19 +324,18 @@ proc check_layout {} {
     }
   }
 
-  # West and east pins stand in the gaps between the macro columns' banks
+  # West and east pins stand in the gaps between the banks of the macros on
+  # their half of the die, as the pin placement finds them
   set columns {}
+  set middle [expr {([$die xMin] + [$die xMax]) / 2}]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
-      if {[$box xMin] - [$die xMin] < [ord::microns_to_dbu 10.0]} {
-        lappend columns [list west [$box yMin] [$box yMax]]
-      } elseif {[$die xMax] - [$box xMax] < [ord::microns_to_dbu 10.0]} {
-        lappend columns [list east [$box yMin] [$box yMax]]
-      }
+      set side [expr {[$box xMax] < $middle ? "west" : "east"}]
+      lappend columns [list $side [$box yMin] [$box yMax]]
     }
   }
-  puts "macros on the west and east edges: [llength $columns]"
+  puts "macros facing the west and east pins: [llength $columns]"
   dict for {name shapes} $lef_pins {
     foreach shape $shapes {
       lassign $shape layer x0 y0 x1 y1
