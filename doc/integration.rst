@@ -32,10 +32,13 @@ clk   1.0625 GHz (941 ps)          NIC clock spine from the MAC complex South ed
 pclk  100 MHz, asynchronous to clk APB clock of the NIC                 South edge
 ===== ============================ ==================================== ====================
 
-Port budgets and the block's timing model count from the mean arrival of clk at
-the block's registers, which lies up to 350 ps after the clk pin. The Liberty
-model gives that arrival as the clock latency of the pin, and the NIC balances the
-registers at the other end of each link against it.
+Port budgets count from the mean arrival of clk at the block's registers, which
+lies up to 350 ps after the clk pin, and the NIC balances the registers at the
+other end of each link against it. The SDC files of the hand-off name the
+register whose arrival stands for the mean. The timing model's arcs count from
+the clk pin with the block's latency inside them, and the model gives the
+earliest and latest register arrival as the clock tree path of the pin
+(section 8.3).
 
 3. Resets
 =========
@@ -128,17 +131,193 @@ netlist.
 8. Hand-off views
 =================
 
-``make`` builds the views from a clean checkout. The views are listed in the
-following table. None has been built yet, and the block is not signed off.
+8.1 Views
+---------
 
-================== ========================================================== ===============
-View               Content                                                    Status
-================== ========================================================== ===============
-GDS                Layout of the block                                        Not yet built
-LEF                Abstract with outline, pins and obstructions on M1 to M9   Not yet built
-Liberty            Timing model at SS and FF with port arcs and clock latency Not yet built
-Netlist            Final Verilog netlist with scan                            Not yet built
-SPEF               Parasitics of the final layout                             Not yet built
-SDC                Constraints of the func and shift modes                    Not yet written
-Release compliance Withdrawn-shape check over the netlist and the memory set  Not yet run
-================== ========================================================== ===============
+``make views`` builds the views into ``build/mrt/views`` from the final database
+(``6_final.odb``) and its extraction (``6_final.spef``), and ``make check_views``
+reads them back. They are listed in the following table. They have been built
+and checked on the final database of run R6, which is not clean (its router
+violations are listed in ``signoff/pending``), and the block is not signed off.
+
+================== ============================ ==================================================
+View               File                         Content and use
+================== ============================ ==================================================
+GDS                mrt.gds                      Layout streamed by the GDS stage. The SRAM cells
+                                                are empty, because the platform's macros have no
+                                                layout
+LEF                mrt.lef                      Abstract for placement and routing of the NIC
+Liberty            mrt_SS.lib, mrt_TT.lib,      Timing models of the func mode at SS, TT and FF,
+                   mrt_FF.lib                   TT for the power figures
+Netlist            mrt.v                        Timing netlist, without fillers and tap cells
+Netlist            mrt_physical.v               Every cell with its supply pins, for LVS and the
+                                                merge
+SPEF               mrt.spef                     Parasitics of the final layout, one extraction for
+                                                every corner
+SDC                mrt_func.sdc, mrt_shift.sdc  Constraints of the two modes, for flat timing with
+                                                mrt.v and mrt.spef
+Release compliance .                            Withdrawn-shape check over the netlist and the
+                                                memory set, not yet run
+================== ============================ ==================================================
+
+``mrt.gds`` and ``mrt.spef`` are links to the stage outputs. ``write_sdc`` writes
+both SDC files from the block's own constraints, with each port budget's
+reference register resolved, so they read without any script of this
+repository. The reference register is chosen with SS, TT and FF loaded, as the
+one nearest the mean clk arrival over all three.
+
+8.2 Abstract
+------------
+
+The abstract is written with ``write_abstract_lef -bloat_occupied_layers``. Its
+content on run R6's database is given in the following table.
+
+================= ================================================================
+Item              Value
+================= ================================================================
+Size              171.018 x 254.610 um
+Signal pins       464: west 132 and east 116 on M4, north 114 and south 102 on M5
+Supply pins       ``VDD`` and ``VSS``, eight M9 straps each, 1.6 um wide at a
+                  21.6 um pitch
+Obstructions      The whole outline on M1 to M9 and on the Vt implant layers
+================= ================================================================
+
+The grid of the edge-column plan gives the same supply pins. An abstract
+written from run R7's globally routed database has eight M9 straps of each
+net, and its pins meet the pin plan, the gaps between the banks included.
+
+8.3 Timing model
+----------------
+
+Each model is written by ``write_timing_model`` in a session with one corner
+loaded. With several corners loaded, the fast model takes the slow corner's
+clock-to-output and hides hold misses at the top. TT reads the platform's TT
+libraries, picked as for the other corners (``flow/lib/libraries.tcl``).
+
+A model is written from a copy of the func SDC without ``set_driving_cell`` and
+``set_load``, and the tool leaves out the derates and the uncertainty. A driving
+cell on the clock port would be counted into every arc, and an output load read
+after the parasitics stays in every clock-to-output table, to which the NIC then
+adds its own load (35.5 ps at ``fb_ready`` at SS on run R6).
+
+The model holds the arcs in the following table. The block's own clock
+latency is included in every arc.
+
+=================== ======= =====================================================
+Arc                 Count   Content
+=================== ======= =====================================================
+Setup to clk, pclk  169     One value for a rising and one for a falling input
+Hold to clk, pclk   167     As setup. The resets have setup (recovery) arcs only
+Clock to output     222     Delay and slew at seven loads up to 46 or 92 fF
+Clock tree path     2 x 2   Earliest and latest register arrival of clk and pclk
+=================== ======= =====================================================
+
+The clock tree paths are given in the following table, rise and fall at the
+clock pin, in ps.
+
+====== ================= ================= =============== ===============
+Corner clk earliest      clk latest        pclk earliest   pclk latest
+====== ================= ================= =============== ===============
+SS     249.0, 268.6      408.0, 443.5      46.9, 51.4      51.9, 56.3
+TT     196.3, 204.7      352.7, 389.1      36.7, 38.3      40.9, 42.7
+FF     165.8, 170.1      325.8, 359.0      31.3, 31.6      35.1, 35.6
+====== ================= ================= =============== ===============
+
+The model leaves out the following, which flat timing with ``mrt.v``,
+``mrt.spef`` and the SDC files covers:
+
+* The block's derates (5% on cells and wires, 10% on the SRAMs) and the clock
+  uncertainty. The NIC's own derate applies to the model's arcs.
+* The input edge. Setup and hold are single values found with an ideal edge
+  at the pin.
+* Hold at the outputs. The model has one clock-to-output table per edge, the
+  latest, and the NIC uses it for hold too.
+* The resistance of the wire between an output's driver and its pin. The NIC's
+  load is taken at the driver.
+* The bound of 941 ps from ``rst_n`` and ``presetn`` to their synchronizers, the
+  internal paths and the shift mode.
+
+8.4 Checks
+----------
+
+``scripts/check_views.py`` reads each view with the tool that consumes it and
+compares it with the block, as given in the following table. Every read
+warning counts as a failure.
+
+======== ================== ===================================================================
+View     Read by            Compared with
+======== ================== ===================================================================
+LEF      OpenROAD           Die, ports and pin shapes of the database. Edge, layer and count
+                            of every pin against the interface table (section 2 of the
+                            interface specification) and the pin plan (section 9.4 of the
+                            specification), ``clk`` and ``rst_n`` positions, no west or east
+                            pin facing a macro. M1 to M7 obstructed over the outline. Supply
+                            pins on M9 only, with every M9 strap of the grid among them
+GDS      KLayout            One top cell ``mrt``, the database's instance count, the die
+Netlists OpenROAD           Instance counts of the database, ports of the block
+SPEF     OpenROAD on mrt.v  Unannotated drivers, as many as on the database
+SDC      OpenROAD on mrt.v  No reference outside the file, ``check_setup`` clean (func)
+Liberty  OpenROAD           Port slacks of the routed block at the same corner
+======== ================== ===================================================================
+
+For the Liberty, the model is instantiated alone in a top whose ports match the
+block's, and both it and the flat block (database and SPEF) get the same
+constraints: the SDC's clocks, propagated, ``scan_en`` at 0, the SDC's 10 fF
+load, input and output delays of 0 on each port's clock, and no driving cell,
+derate or uncertainty. A port's worst setup and hold slack is then the period
+less its arc on both sides, so that any difference is the model's own error.
+The resets are left out, since the exceptions that bound them name cells
+inside the block. ``--drivers`` adds the SDC's driving cells on both sides,
+which shows what the ideal input edge of the model leaves out, and is not part
+of ``make check_views``.
+
+The tolerance is 5 ps for every arc. A model error reaches the NIC's slack
+unchanged, and the hold uncertainty of 10 ps is the margin that the SDC gives
+every hold check of a link. Half of it is left to the model and half to the
+NIC's own clock, and setup takes the same bound.
+
+8.5 Results on run R6
+---------------------
+
+The flat timing of the hand-off netlist, SPEF and func SDC gives a worst setup
+slack of -650.3 ps and a worst hold slack of -50.6 ps at SS, the sign-off
+figures of run R6. The netlists hold the database's 110,263 instances and, with
+fillers and taps, 664,813 instances, as does the GDS. R6's GDS was streamed
+before the GDS stage learnt to keep short wire ends, so it lacks 29 M2 jogs. R6's SPEF has 1,109 drivers
+without parasitics, and the view reads the same number.
+
+The differences of the model's slack from flat timing are given in the
+following table, as model less flat in ps, with the number of ports beyond
+5 ps in parentheses. A positive difference means that the model reads better
+than the block.
+
+============ ===== ====================== ====================== ======================
+Check        Ports SS                     TT                     FF
+============ ===== ====================== ====================== ======================
+Input setup  167   -0.0 to +5.2 (1)       -0.0 to +3.2 (0)       -0.0 to +1.8 (0)
+Input hold   167   -0.1 to +0.0 (0)       -0.0 to +0.0 (0)       -0.0 to +0.0 (0)
+Output setup 222   +0.4 to +40.3 (9)      +0.4 to +41.0 (9)      +0.5 to +41.4 (9)
+Output hold  222   -22.0 to +22.6 (219)   -26.9 to +17.6 (196)   -30.2 to +14.8 (184)
+============ ===== ====================== ====================== ======================
+
+The check fails, and the misses are the model's:
+
+* Flat timing takes the smallest input capacitance of each cell for the
+  earliest arrival, and the model has only the latest clock-to-output, so hold
+  at an output reads 5 to 23 ps too well at SS (``ack_valid`` 681.0 ps flat,
+  703.6 ps in the model).
+* The seven ``scan_out`` pins of the clk chains are driven over long wires,
+  whose resistance in front of the load the model does not see. Their setup
+  reads up to 41 ps too well and their hold up to 30 ps too badly.
+* ``tx_req_valid`` reaches the sprayer's request flops over 353 ps of logic, and
+  its setup reads 5.2 ps too well at SS. The cause has not been found.
+
+With the SDC's driving cells on both sides, the input checks at SS differ by
+-14.7 to +14.6 ps, 34 ports beyond 5 ps each for setup and hold (``rx_desc[10]``
+the largest), because the model's arcs do not follow the slew of the NIC's
+driver. Hold of every link and setup of ``scan_out`` must therefore be signed
+off flat in the NIC, with ``mrt.v``, ``mrt.spef`` and the SDC files.
+
+The check fails on a copy with the ``VSS`` pins moved to M8 and on a copy with
+every check arc of the SS model 25 ps late. The shift SDC is checked only for
+its clocks and for references outside the file.
