@@ -185,6 +185,8 @@ Obstructions      The whole outline on M1 to M9 and on the Vt implant layers
 The grid of the edge-column plan gives the same supply pins. An abstract
 written from run R7's globally routed database has eight M9 straps of each
 net, and its pins meet the pin plan, the gaps between the banks included.
+R6's pins were placed before that plan, and 49 west and 81 east pins face a
+macro.
 
 8.3 Timing model
 ----------------
@@ -256,7 +258,7 @@ LEF      OpenROAD           Die, ports and pin shapes of the database. Edge, lay
 GDS      KLayout            One top cell ``mrt``, the database's instance count, the die
 Netlists OpenROAD           Instance counts of the database, ports of the block
 SPEF     OpenROAD on mrt.v  Unannotated drivers, as many as on the database
-SDC      OpenROAD on mrt.v  No reference outside the file, ``check_setup`` clean (func)
+SDC      OpenROAD on mrt.v  No reference outside the file, both clocks, ``check_setup`` clean
 Liberty  OpenROAD           Port slacks of the routed block at the same corner
 ======== ================== ===================================================================
 
@@ -279,12 +281,21 @@ NIC's own clock, and setup takes the same bound.
 8.5 Results on run R6
 ---------------------
 
-The flat timing of the hand-off netlist, SPEF and func SDC gives a worst setup
-slack of -650.3 ps and a worst hold slack of -50.6 ps at SS, the sign-off
-figures of run R6. The netlists hold the database's 110,263 instances and, with
-fillers and taps, 664,813 instances, as does the GDS. R6's GDS was streamed
-before the GDS stage learnt to keep short wire ends, so it lacks 29 M2 jogs. R6's SPEF has 1,109 drivers
-without parasitics, and the view reads the same number.
+The flat timing of the hand-off netlist and SPEF at SS gives the worst slacks
+in the following table, against sign-off's figures of run R6.
+
+===== ============= ============ ================ ===============
+Mode  Setup (views) Hold (views) Setup (sign-off) Hold (sign-off)
+===== ============= ============ ================ ===============
+func  -650.3 ps     -50.6 ps     -650.3 ps        -50.6 ps
+shift 568.2 ps      -234.6 ps    .                -234.7 ps
+===== ============= ============ ================ ===============
+
+The shift hold differs by 0.1 ps, which has not been traced. The netlists hold
+the database's 110,263 instances and, with fillers and taps, 664,813, as does
+the GDS. R6's GDS was streamed before the GDS stage kept short wire ends, so it
+lacks 29 M2 jogs. R6's SPEF has 1,109 drivers without parasitics, and the view
+reads the same number.
 
 The differences of the model's slack from flat timing are given in the
 following table, as model less flat in ps, with the number of ports beyond
@@ -318,6 +329,7 @@ the largest), because the model's arcs do not follow the slew of the NIC's
 driver. Hold of every link and setup of ``scan_out`` must therefore be signed
 off flat in the NIC, with ``mrt.v``, ``mrt.spef`` and the SDC files.
 
-The check fails on a copy with the ``VSS`` pins moved to M8 and on a copy with
-every check arc of the SS model 25 ps late. The shift SDC is checked only for
-its clocks and for references outside the file.
+The abstract check also fails on R6, at the pins that face a macro (section
+8.2). On R7's abstract it passes, and fails on a copy with the ``VSS`` pins
+moved to M8. The model check fails on a copy with every check arc of the SS
+model 25 ps late, at every input that it compares.

@@ -14,7 +14,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 TCL = ROOT / "scripts" / "check_views.tcl"
 CORNERS = ["SS", "FF", "TT"]
-PARTS = ["layout", "gds", "flat", "netlist", "model"]
+PARTS = ["layout", "gds", "flat", "netlist", "shift", "model"]
 
 
 # ---------------------------------------------------------------- tool sessions
@@ -142,6 +142,8 @@ def main():
     if args.corrupt:
         views = damage(args.corrupt, views, Path(args.workdir).resolve())
         data = views
+        logs = views / "logs"
+        logs.mkdir()
         for name in ["block.tcl"] + [f"flat_{corner}{suffix}.tcl" for corner in CORNERS for suffix in ("", "_drivers")]:
             source = build.resolve() / "views_check" / name
             if source.is_file():

@@ -3,11 +3,11 @@
 # ============================================================================
 
 # Run by scripts/check_views.py, one part a session:
-#   MRT_CHECK_PART=layout|netlist|flat|model MRT_CHECK_CORNER=SS|FF|TT
+#   MRT_CHECK_PART=layout|netlist|shift|flat|model MRT_CHECK_CORNER=SS|FF|TT
 #   MRT_CHECK_VIEWS=views folder MRT_CHECK_DATA=folder of the block's figures
 #   MRT_CHECK_DRIVERS=1 to compare ports with the SDC's driving cells
-# layout and flat read the final database. netlist and model read only the
-# views, as the NIC flow would.
+# layout and flat read the final database. netlist, shift and model read only
+# the views, as the NIC flow would.
 
 source [file join [file dirname [info script]] .. flow mrt setup.tcl]
 source [file join $design_root flow lib libraries.tcl]
@@ -89,8 +89,8 @@ set corner_of [dict create SS slow FF fast TT typical]
 set drivers   [expr {[info exists ::env(MRT_CHECK_DRIVERS)] && $::env(MRT_CHECK_DRIVERS) eq "1"}]
 set run_name  $view[expr {$drivers ? "_drivers" : ""}]
 
-if {$part ni {layout netlist flat model}} {
-  problem "part '$part' is not one of layout netlist flat model"
+if {$part ni {layout netlist shift flat model}} {
+  problem "part '$part' is not one of layout netlist shift flat model"
   finish
 }
 if {$part in {flat model} && ![dict exists $corner_of $view]} {
@@ -224,7 +224,7 @@ proc check_layout {} {
     problem "abstract class is [$master getType], not BLOCK"
   }
 
-  # Signal pins against the block's ports
+  # Pins of the block and of the abstract
   set block_pins [dict create]
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ni {POWER GROUND}} {
@@ -252,6 +252,59 @@ proc check_layout {} {
       dict set lef_pins [$mterm getName] [lsort $boxes]
     }
   }
+  # Obstructions: every signal layer is closed over the whole outline
+  set covered [dict create]
+  foreach box [$master getObstructions] {
+    set layer [[$box getTechLayer] getName]
+    if {[$box xMin] <= 0 && [$box yMin] <= 0 && [$box xMax] >= $width && [$box yMax] >= $height} {
+      dict set covered $layer 1
+    }
+  }
+  foreach layer $::obstructed {
+    if {![dict exists $covered $layer]} {
+      problem "the abstract leaves $layer open inside the outline"
+    }
+  }
+  puts "obstructed over the outline: [lsort [dict keys $covered]]"
+
+  # Supply pins against the grid's straps
+  foreach {net type} {VDD POWER VSS GROUND} {
+    set straps {}
+    set dbnet [$block findNet $net]
+    if {$dbnet ne "NULL"} {
+      foreach swire [$dbnet getSWires] {
+        foreach wire [$swire getWires] {
+          if {![$wire isVia] && [[$wire getTechLayer] getName] eq $::supply_layer} {
+            lappend straps [list $::supply_layer [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+          }
+        }
+      }
+    }
+    if {![dict exists $supply_pins $net]} {
+      problem "the abstract has no supply pin $net"
+      continue
+    }
+    lassign [dict get $supply_pins $net] found_type shapes
+    set layers [lsort -unique [lmap shape $shapes {lindex $shape 0}]]
+    puts [format "supply %-3s %3d shapes on %s; the grid has %d %s straps" \
+      $net [llength $shapes] $layers [llength $straps] $::supply_layer]
+    if {$found_type ne $type} {
+      problem "$net is a $found_type pin, not $type"
+    }
+    if {$layers ne [list $::supply_layer]} {
+      problem "$net pins are on $layers, not only on $::supply_layer"
+    }
+    if {[llength $straps] == 0} {
+      problem "the grid has no $::supply_layer strap of $net"
+    }
+    foreach strap $straps {
+      if {$strap ni $shapes} {
+        problem "$net strap at [lmap value [lrange $strap 1 end] {microns $value}] um on $::supply_layer is not a pin of the abstract"
+      }
+    }
+  }
+
+  # Signal pins against the block's ports
   puts [format "abstract: %d signal pins, %d supply pins; block: %d signal ports" \
     [dict size $lef_pins] [dict size $supply_pins] [dict size $block_pins]]
   foreach name [dict keys $block_pins] {
@@ -343,59 +396,8 @@ proc check_layout {} {
         lassign $span edge low high
         if {$edge in [box_edge [list $x0 $y0 $x1 $y1] $width $height] && $y1 > $low && $y0 < $high} {
           problem "pin $name on the $edge edge faces a macro ([microns $low] to [microns $high] um)"
+          break
         }
-      }
-    }
-  }
-
-  # Obstructions: every signal layer is closed over the whole outline
-  set covered [dict create]
-  foreach box [$master getObstructions] {
-    set layer [[$box getTechLayer] getName]
-    if {[$box xMin] <= 0 && [$box yMin] <= 0 && [$box xMax] >= $width && [$box yMax] >= $height} {
-      dict set covered $layer 1
-    }
-  }
-  foreach layer $::obstructed {
-    if {![dict exists $covered $layer]} {
-      problem "the abstract leaves $layer open inside the outline"
-    }
-  }
-  puts "obstructed over the outline: [lsort [dict keys $covered]]"
-
-  # Supply pins against the grid's straps
-  foreach {net type} {VDD POWER VSS GROUND} {
-    set straps {}
-    set dbnet [$block findNet $net]
-    if {$dbnet ne "NULL"} {
-      foreach swire [$dbnet getSWires] {
-        foreach wire [$swire getWires] {
-          if {![$wire isVia] && [[$wire getTechLayer] getName] eq $::supply_layer} {
-            lappend straps [list $::supply_layer [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
-          }
-        }
-      }
-    }
-    if {![dict exists $supply_pins $net]} {
-      problem "the abstract has no supply pin $net"
-      continue
-    }
-    lassign [dict get $supply_pins $net] found_type shapes
-    set layers [lsort -unique [lmap shape $shapes {lindex $shape 0}]]
-    puts [format "supply %-3s %3d shapes on %s; the grid has %d %s straps" \
-      $net [llength $shapes] $layers [llength $straps] $::supply_layer]
-    if {$found_type ne $type} {
-      problem "$net is a $found_type pin, not $type"
-    }
-    if {$layers ne [list $::supply_layer]} {
-      problem "$net pins are on $layers, not only on $::supply_layer"
-    }
-    if {[llength $straps] == 0} {
-      problem "the grid has no $::supply_layer strap of $net"
-    }
-    foreach strap $straps {
-      if {$strap ni $shapes} {
-        problem "$net strap at [lmap value [lrange $strap 1 end] {microns $value}] um on $::supply_layer is not a pin of the abstract"
       }
     }
   }
@@ -414,14 +416,14 @@ proc check_layout {} {
 }
 
 # ---------------------------------------------------------------- netlist, parasitics, constraints
-proc check_netlist {} {
+proc check_netlist {{mode func}} {
   set figures [read_data block.tcl]
   source [file join $::design_root flow lib util.tcl]
   suppress_message STA 1212
   read_technology
   read_libraries slow
-  set counts [dict create]
-  foreach {file physical} {mrt.v 0 mrt_physical.v 1} {
+  set files [expr {$mode eq "func" ? {mrt.v 0 mrt_physical.v 1} : {}}]
+  foreach {file physical} $files {
     set netlist [require_file [file join $::view_dir $file]]
     set channel [open $netlist]
     set count [regexp -all -line {^\s*\S+_ASAP7_75t_\S+\s+\S+\s*\(|^\s*fakeram7_\S+\s+\S+\s*\(} [read $channel]]
@@ -441,9 +443,9 @@ proc check_netlist {} {
   quiet_read "link" {link_design mrt}
   set ports [lsort [lmap port [get_ports *] {get_full_name $port}]]
   set block_ports [dict get $figures ports]
-  foreach clock_or_signal $ports {
-    if {$clock_or_signal ni $block_ports} {
-      problem "netlist port $clock_or_signal is no port of the block"
+  foreach name $ports {
+    if {$name ni $block_ports} {
+      problem "netlist port $name is no port of the block"
     }
   }
   if {[llength $ports] != [llength $block_ports]} {
@@ -456,24 +458,24 @@ proc check_netlist {} {
     problem "$unannotated drivers without parasitics on mrt.v, $block_unannotated on the block"
   }
 
-  # Each mode's SDC must stand alone and leave nothing unconstrained
-  foreach mode {func shift} {
-    set sdc [require_file [file join $::view_dir mrt_$mode.sdc]]
-    set channel [open $sdc]
-    set text [read $channel]
-    close $channel
-    if {[regexp -line {^\s*source\s|/opt/|at_mean_arrival} $text]} {
-      problem "mrt_$mode.sdc refers to files or procedures outside itself"
-    }
-    if {![regexp {create_clock -name clk } $text] || ![regexp {create_clock -name pclk } $text]} {
-      problem "mrt_$mode.sdc lacks a clock"
+  # The mode's SDC must stand alone and leave nothing unconstrained
+  set sdc [require_file [file join $::view_dir mrt_$mode.sdc]]
+  set channel [open $sdc]
+  set text [read $channel]
+  close $channel
+  if {[regexp -line {^\s*source\s|/opt/|at_mean_arrival} $text]} {
+    problem "mrt_$mode.sdc refers to files or procedures outside itself"
+  }
+  quiet_read "mrt_$mode.sdc" [list read_sdc $sdc]
+  foreach clock {clk pclk} {
+    if {[llength [get_clocks -quiet $clock]] == 0} {
+      problem "mrt_$mode.sdc has no clock $clock"
     }
   }
-  quiet_read "mrt_func.sdc" [list read_sdc [file join $::view_dir mrt_func.sdc]]
   tee -variable setup_report -quiet {check_setup -verbose}
   if {![check_setup]} {
     puts $setup_report
-    problem "check_setup with mrt_func.sdc is not clean"
+    problem "check_setup with mrt_$mode.sdc is not clean"
   }
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
@@ -668,5 +670,9 @@ proc check_model {} {
 }
 
 # ---------------------------------------------------------------- run
-check_$part
+if {$part eq "shift"} {
+  check_netlist shift
+} else {
+  check_$part
+}
 finish
