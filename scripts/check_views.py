@@ -110,7 +110,7 @@ def damage(kind, views, workdir):
             sys.exit("error: no VSS pin to damage in the abstract")
         lef.write_text(text)
     else:
-        # The clock port's driving cell counted into every check arc
+        # Every setup and hold arc 25 ps late
         for lib in workdir.glob("mrt_*.lib"):
             text = lib.read_text()
             text, count = re.subn(r'(_constraint\(scalar\) \{\s*values\(")(-?[0-9.]+)',
@@ -150,10 +150,12 @@ def main():
                 shutil.copy(source, data / name)
 
     failures = []
+    failed = []
     for part in PARTS:
         if part not in args.parts:
             continue
         print(f"check_views: {part}")
+        found = len(failures)
         if part == "gds":
             failures += check_gds(views, data)
         elif part in ("flat", "model"):
@@ -161,11 +163,13 @@ def main():
                 failures += run_session(part, corner, views, data, logs, args.timeout, args.drivers)
         else:
             failures += run_session(part, "", views, data, logs, args.timeout, False)
+        if len(failures) > found:
+            failed.append(part)
 
     for line in failures:
         print(line)
     if failures:
-        print(f"FAIL: check_views: {len(failures)} problems in {views}")
+        print(f"FAIL: check_views: {' '.join(failed)} of {views}")
         return 1
     print(f"PASS: check_views: {' '.join(args.parts)} of {views}")
     return 0
