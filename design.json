@@ -62,6 +62,7 @@
       "+test=latency",
       "+test=workload",
       "+test=one_bank",
+      "+test=one_bank_merges",
       "+test=back_to_back",
       "+test=overflow",
       "+test=completion",

@@ -56,6 +56,13 @@ name   = ["rst_n", "presetn"]
 modes  = ["func"]
 driver = "BUFx4_ASAP7_75t_L"
 
+# ---------------------------------------------------------------- goals
+# One bank with a merge in each round of 64 arrivals, against the 531 M/s of
+# the requirement (design review L11). The run checks the bank's op rate itself.
+[[goal]]
+figure = "bench_one_bank_merges_mfps"
+min    = 531.0
+
 # ---------------------------------------------------------------- crossings
 # The APB bridge is the only crossing (specification section 8.1). Levels
 # pass two flops, and the words beside them are held while their level is

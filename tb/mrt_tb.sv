@@ -1105,22 +1105,32 @@ module mrt_tb;
   // The rate is the mean over window_cycles successive window positions, each
   // window_cycles long. Arrivals come in short bursts, so one window alone can
   // be off by one arrival depending on where it starts.
+  real measured_merge_mfps = 0.0;
+
   task automatic measure_rate(int window_cycles, output real mfps);
     longint totals[$];
+    longint merge_totals[$];
     longint low_before;
     longint sum;
+    longint merge_sum;
     while (first_ack_cycle < 0) @(tick);
     ticks(64);
     low_before = rx_valid_low;
     for (int i = 0; i <= 2 * window_cycles; i++) begin
       totals.push_back(rx_total);
+      merge_totals.push_back(summary[0]);
       @(tick);
     end
     if (rx_valid_low != low_before)
       fail($sformatf("rx_valid fell %0d times in the measurement window", rx_valid_low - low_before));
     sum = 0;
-    for (int i = 0; i < window_cycles; i++) sum += totals[i + window_cycles] - totals[i];
-    mfps = real'(sum) * 1000.0 / (real'(window_cycles) * real'(window_cycles) * period_ns);
+    merge_sum = 0;
+    for (int i = 0; i < window_cycles; i++) begin
+      sum       += totals[i + window_cycles] - totals[i];
+      merge_sum += merge_totals[i + window_cycles] - merge_totals[i];
+    end
+    mfps                = real'(sum) * 1000.0 / (real'(window_cycles) * real'(window_cycles) * period_ns);
+    measured_merge_mfps = real'(merge_sum) * 1000.0 / (real'(window_cycles) * real'(window_cycles) * period_ns);
     $display("mrt_tb: %0d arrivals in %0d cycles, mean over %0d windows of %0d cycles %0.3f a cycle",
              totals[2 * window_cycles] - totals[0], 2 * window_cycles, window_cycles, window_cycles,
              real'(sum) / (real'(window_cycles) * real'(window_cycles)));
@@ -1290,6 +1300,95 @@ module mrt_tb;
 
   task automatic set_counter_stall(int bank, bit [31:0] value);
     reg_write(ADDR_STALL_BANK0 + 12'(4 * bank), value);
+  endtask
+
+  // ==========================================================================
+  // one_bank_merges : 64 transfers in bank 0, one merge in each round (L11)
+  // ==========================================================================
+
+  // A merge follows only an update whose base jumps a whole window onto a
+  // fragment held in the overflow table. Each group therefore holds back h
+  // until h + 1 to h + 64 have arrived, which is one merge per 65 arrivals,
+  // the most that one transfer can make.
+  function automatic void merge_order(int length, ref int order[$]);
+    int h;
+    order.delete();
+    h = 0;
+    while (h + 64 < length) begin
+      for (int s = h + 1; s <= h + 64; s++) order.push_back(s);
+      order.push_back(h);
+      h += 65;
+    end
+    for (int s = h; s < length; s++) order.push_back(s);
+  endfunction
+
+  task automatic test_one_bank_merges();
+    localparam int ROUNDS = 40;
+    int        order[$];
+    int        rest[STREAMS][$];
+    int        length;
+    int        t;
+    longint    merges_before;
+    real       mfps;
+    real       ops_mfps;
+    real       arrivals_per_merge;
+    bit [31:0] data;
+    settle();
+    for (int b = 0; b < 8; b++) set_counter_stall(b, 0);
+    streams_clear();
+    stream_random = 0;
+
+    // Lead-in leaves transfer k with k + 1 arrivals to its jump, so that in
+    // the measured rounds, one transfer of 64 jumps in each round.
+    for (int k = 0; k < STREAMS; k++) begin
+      length = 64 - k + ROUNDS;
+      stream_add(32 * k, 0, length, 0, 0, 0);
+      merge_order(length, order);
+      stream_todo[k] = order[0 : 63 - k];
+      rest[k]        = order[64 - k : $];
+    end
+    stream_run();
+    settle();
+    if (summary[0] != 0) fail($sformatf("one_bank_merges: %0d merge events in the lead-in", summary[0]));
+
+    // measured rounds
+    for (int k = 0; k < STREAMS; k++) stream_todo[k] = rest[k];
+    stream_pointer  = stream_count - 1;
+    first_ack_cycle = -1;
+    merges_before   = summary[0];
+    fork
+      stream_run();
+      measure_rate(2048, mfps);
+    join
+    settle();
+    check_streams_complete("one_bank_merges");
+
+    for (int k = 0; k < STREAMS; k++) begin
+      t = 32 * k;
+      if (merges_of[t] != (k < ROUNDS ? 1 : 0))
+        fail($sformatf("one_bank_merges: transfer %0d made %0d merge events, expected %0d", t, merges_of[t], k < ROUNDS ? 1 : 0));
+    end
+    ops_mfps           = mfps + measured_merge_mfps;
+    arrivals_per_merge = measured_merge_mfps > 0.0 ? mfps / measured_merge_mfps : 0.0;
+    $display("mrt_tb: %0d merge events in the measured rounds, %0.1f arrivals a merge in the windows, %0.1f M ops/s",
+             summary[0] - merges_before, arrivals_per_merge, ops_mfps);
+    if (arrivals_per_merge < 50.0 || arrivals_per_merge > 80.0)
+      fail($sformatf("one_bank_merges: %0.1f arrivals a merge in the windows, expected 64", arrivals_per_merge));
+    if (ops_mfps < RATE_LIMIT_MFPS)
+      fail($sformatf("one_bank_merges: arrivals and merges %0.1f M/s below %0.1f", ops_mfps, RATE_LIMIT_MFPS));
+
+    reg_read(ADDR_STALL_BANK0, data);
+    if (data == 0) fail("one_bank_merges: STALL_BANK0 did not count");
+    for (int b = 1; b < 8; b++) begin
+      reg_read(ADDR_STALL_BANK0 + 12'(4 * b), data);
+      if (data != 0) fail($sformatf("one_bank_merges: STALL_BANK%0d reads %0d", b, data));
+    end
+    check_counters("one_bank_merges");
+    check_status("one_bank_merges");
+
+    // The arrival rate is judged against 531 M/s by the sign-off goal, not
+    // here, so that coverage and the mutants still get a passing run.
+    $display("FIGURE one_bank_merges_mfps %0.1f", mfps);
   endtask
 
   // ==========================================================================
@@ -2736,18 +2835,19 @@ module mrt_tb;
     if (test_name == "sprayer") watchdog_cycles = 700000;
     wait_core_ready();
     case (test_name)
-      "latency":      test_latency();
-      "workload":     test_workload();
-      "one_bank":     test_one_bank();
-      "back_to_back": test_back_to_back();
-      "overflow":     test_overflow();
-      "completion":   test_completion();
-      "backpressure": test_backpressure();
-      "resets":       test_resets();
-      "registers":    test_registers();
-      "sprayer":      test_sprayer();
-      "random":       test_random();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "latency":         test_latency();
+      "workload":        test_workload();
+      "one_bank":        test_one_bank();
+      "one_bank_merges": test_one_bank_merges();
+      "back_to_back":    test_back_to_back();
+      "overflow":        test_overflow();
+      "completion":      test_completion();
+      "backpressure":    test_backpressure();
+      "resets":          test_resets();
+      "registers":       test_registers();
+      "sprayer":         test_sprayer();
+      "random":          test_random();
+      default:           fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
   end
