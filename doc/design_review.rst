@@ -164,9 +164,13 @@ L9   No skew or clock OCV term in the budgets: a macro 30 Medium     40 ps of lo
      ps late into a flop 30 ps early costs 60 ps.                    13.2.
 L10  The macros' SS timing may be 1.34 to 1.42 times      Low        70 ps of slack kept on read paths            Routed timing at SS
      their TT figure, 50 to 67 ps more than the derate.              (section 13.2).
-L11  64 transfers whose numbers share bits 2:0 all use    Medium     None in the design: the requirement's        Open: no bench run of
-     one bank, and with one merge per 16 arrivals the                workload spreads the transfers; section      the one-bank case
-     rate falls to 500 M/s against 531 M/s.                          13.4 states the one-bank rate.
+L11  64 transfers whose numbers share bits 2:0 all use    Medium     None in the design: the requirement's        +test=one_bank_merges:
+     one bank, and with one merge per 16 arrivals the                workload spreads the transfers; section      523.3 M/s (estimate) at
+     rate falls to 500 M/s against 531 M/s.                          13.4 states the one-bank rate.               one merge per 64 arrivals,
+                                                                                                                  the most that the arrival
+                                                                                                                  rules sustain. Goal missed
+                                                                                                                  and listed open
+                                                                                                                  (verification, 2.7)
 L12  Centring a context (0.6 um) puts its pins 24 nm off  Medium     The script snaps the context to the M4       Run F2 floorplan; check
      the M4 tracks.                                                  track (0.576 um); section 9.3 says so.       of the macro origins
 L13  The IR limit is shared with the NIC grid, and the    Medium     2% for the block's own grid and 1% for the   Next full sign-off;
@@ -196,9 +200,9 @@ for the tracker, sections 7 and 8 for the APB bridge and the resets, and section
 =============================
 
 The rows covered by the bench, the Murphi models and placed timing have passed
-as given in the verification plan. The rows that wait for layout stand as given
-in the following table, after the first full pass from a clean checkout (run
-R6, ``runs/route_r6.rst``).
+as given in the verification plan, apart from L11. Row L11 and the rows that
+wait for layout stand as given in the following table, the latter after the
+first full pass from a clean checkout (run R6, ``runs/route_r6.rst``).
 
 ==== =========================================================================
 Case State
@@ -218,5 +222,9 @@ R12  The sign-off read a port register skew of 80.9 ps at SS against 47.05 ps,
 R14  Run R6: 136.96 mW from the workload run (an estimate on the abstract SRAM
      models) and a static drop of 1.47% of VDD; the sign-off's power and IR
      checks passed their items.
+L11  The one_bank_merges run passes its own checks and gives 523.3 M/s of
+     arrivals against 531.0 (commit fec8e7c, an estimate on the abstract SRAM
+     models). Open as a goal of the sign-off (``signoff/pending``,
+     mrt:goals:bench_one_bank_merges_mfps).
 ==== =========================================================================
 

@@ -16,7 +16,7 @@ the same inputs as the design. The self-checking testbench (``tb/mrt_tb.sv``) is
 written from the interface specification, apart from the RTL. It drives the ports,
 compares each output word with the model, and ends each run with ``BENCH PASS``
 or ``BENCH FAIL``. It runs under Verilator at the clock periods of
-``design.json``, as eleven runs that take under 40 s together.
+``design.json``, as twelve runs that take under 40 s together.
 
 The model checks every event exactly only when nothing else of its transfer is in
 flight. Behind another arrival of the same transfer it accepts any base between
@@ -33,81 +33,88 @@ values.
 
 The runs are listed in the following table.
 
-================== ============================================================ ==================
-Run                Checks                                                       Figure
-================== ============================================================ ==================
-+test=latency      Single arrivals in each bank with empty queues and ack_ready ack_latency_cycles
-                   high. Each event follows its rx transfer by exactly 7
-                   cycles, and the run fails otherwise.
-+test=workload     64 interleaved transfers over all banks with rx_valid and    sustained_mfps
-                   ack_ready high. rx transfers are counted over a window of at
-                   least 2,000 cycles that starts after the first ack event.
-                   Gives the activity for power.
-+test=one_bank     64 transfers in bank 0 with in-window traffic only. At least one_bank_mfps
-                   one arrival every two cycles over the window.
-+test=back_to_back Arrivals of one transfer in successive cycles. Duplicates,   .
-                   base 63 with 64 to 126 received then 63 and 127 (base ends
-                   at 128), next-block, far and beyond fragments right behind a
-                   base move, carried bits next to another transfer of the same
-                   pipeline, generation changes.
-+test=overflow     Allocation, full table (the ninth block NACKed), reach (base .
-                   + 127 recorded, base + 128 NACKed), fragment 64 then 0 to 63
-                   (one merge event at most, cumulative 65), held blocks
-                   released after a base jump, arrivals behind a release, a
-                   free and allocations in the same and the next cycle, two
-                   pipelines allocating one freed entry, four pipelines
-                   allocating in one cycle with eight and with two entries
-                   free, STATUS occupancy.
-+test=completion   Completion, late duplicates, reuse with the other            .
-                   generation, stale fragments for an open transfer, a new
-                   generation still at base 0 and count 0, a copy that outlives
-                   the next use, out of range at the count and at 32,767,
-                   completion freeing entries.
-+test=backpressure Random ack_ready and tx_grant_ready (every event once and in .
-                   order), ack_ready low for long stretches at full load (no
-                   overrun, rx_ready falls), skid entries of rx, fb and tx_req.
-+test=resets       rst_n alone and presetn alone in mid-traffic, both together, .
-                   each at 50 ns, in each cycle of an APB access, and an access
-                   in the first cycle after each reset. No ready or valid
-                   output is high while the logic behind it is in reset or
-                   initializing. A write ends with pslverr when its access
-                   phase comes more than 1 ns after rst_n falls. Every path is
-                   written with its enable set before the last rst_n pulse and
-                   reads 0x00010000 after it. Random start states come from the
-                   gate-level runs.
-+test=registers    Reset values, read-only and unmapped addresses, counter      .
-                   write against increment, minimum weight written as 0, back-
-                   to-back accesses without pslverr.
-+test=sprayer      Weighted picks, one path at weight 1 granted every cycle,    .
-                   reload without a lost cycle, each feedback kind down to the
-                   minimum, no enabled path, APB write and feedback on one
-                   path. On all 64 paths: write and read-back, grants with
-                   credit reloads (back to back, with request gaps and with
-                   grant backpressure), half the paths disabled, each
-                   feedback kind at four pairs of limits, and weights of 0
-                   to 3 with each kind followed by grants.
-+test=random       32 transfers of random length and generation in random       .
-+seed=2            order with duplicates, ack_ready and tx_grant_ready at 75%,
-                   gaps in rx_valid, transmit traffic and feedback.
-================== ============================================================ ==================
+===================== ============================================================ ====================
+Run                   Checks                                                       Figure
+===================== ============================================================ ====================
++test=latency         Single arrivals in each bank with empty queues and ack_ready ack_latency_cycles
+                      high. Each event follows its rx transfer by exactly 7
+                      cycles, and the run fails otherwise.
++test=workload        64 interleaved transfers over all banks with rx_valid and    sustained_mfps
+                      ack_ready high. rx transfers are counted over a window of at
+                      least 2,000 cycles that starts after the first ack event.
+                      Gives the activity for power.
++test=one_bank        64 transfers in bank 0 with in-window traffic only. At least one_bank_mfps
+                      one arrival every two cycles over the window.
++test=one_bank_merges 64 transfers in bank 0, each holding back fragment h until   one_bank_merges_mfps
+                      h + 1 to h + 64 have arrived, so that its base jumps a whole
+                      window onto a fragment of the overflow table. One jump and
+                      one merge event in each round of 64 arrivals, arrivals and
+                      merges together at least 531.0 M/s (section 2.7).
++test=back_to_back    Arrivals of one transfer in successive cycles. Duplicates,   .
+                      base 63 with 64 to 126 received then 63 and 127 (base ends
+                      at 128), next-block, far and beyond fragments right behind a
+                      base move, carried bits next to another transfer of the same
+                      pipeline, generation changes.
++test=overflow        Allocation, full table (the ninth block NACKed), reach (base .
+                      + 127 recorded, base + 128 NACKed), fragment 64 then 0 to 63
+                      (one merge event at most, cumulative 65), held blocks
+                      released after a base jump, arrivals behind a release, a
+                      free and allocations in the same and the next cycle, two
+                      pipelines allocating one freed entry, four pipelines
+                      allocating in one cycle with eight and with two entries
+                      free, STATUS occupancy.
++test=completion      Completion, late duplicates, reuse with the other            .
+                      generation, stale fragments for an open transfer, a new
+                      generation still at base 0 and count 0, a copy that outlives
+                      the next use, out of range at the count and at 32,767,
+                      completion freeing entries.
++test=backpressure    Random ack_ready and tx_grant_ready (every event once and in .
+                      order), ack_ready low for long stretches at full load (no
+                      overrun, rx_ready falls), skid entries of rx, fb and tx_req.
++test=resets          rst_n alone and presetn alone in mid-traffic, both together, .
+                      each at 50 ns, in each cycle of an APB access, and an access
+                      in the first cycle after each reset. No ready or valid
+                      output is high while the logic behind it is in reset or
+                      initializing. A write ends with pslverr when its access
+                      phase comes more than 1 ns after rst_n falls. Every path is
+                      written with its enable set before the last rst_n pulse and
+                      reads 0x00010000 after it. Random start states come from the
+                      gate-level runs.
++test=registers       Reset values, read-only and unmapped addresses, counter      .
+                      write against increment, minimum weight written as 0, back-
+                      to-back accesses without pslverr.
++test=sprayer         Weighted picks, one path at weight 1 granted every cycle,    .
+                      reload without a lost cycle, each feedback kind down to the
+                      minimum, no enabled path, APB write and feedback on one
+                      path. On all 64 paths: write and read-back, grants with
+                      credit reloads (back to back, with request gaps and with
+                      grant backpressure), half the paths disabled, each
+                      feedback kind at four pairs of limits, and weights of 0
+                      to 3 with each kind followed by grants.
++test=random          32 transfers of random length and generation in random       .
++seed=2               order with duplicates, ack_ready and tx_grant_ready at 75%,
+                      gaps in rx_valid, transmit traffic and feedback.
+===================== ============================================================ ====================
 
 2.2 Figures
 -----------
 
 The figures are given in the following table. A figure printed by several runs is
 judged at its worst, so only the workload run prints ``sustained_mfps`` and only
-the latency run prints ``ack_latency_cycles``. Both goal figures rest on the
+the latency run prints ``ack_latency_cycles``. The goal figures rest on the
 behavioural SRAM models and are estimates. Sign-off's gate-level simulation
 repeats all runs on the synthesized and final netlists, so latency is also
 checked on the netlist.
 
-================== ========== ============================ ==================================
-Figure             Printed by Sign-off figure              Limit
-================== ========== ============================ ==================================
-ack_latency_cycles latency    bench_max_ack_latency_cycles At most 7 (goal)
-sustained_mfps     workload   bench_min_sustained_mfps     At least 531.0 (goal)
-one_bank_mfps      one_bank   bench_one_bank_mfps          At least 531.0, checked by the run
-================== ========== ============================ ==================================
+==================== =============== ============================ ==================================
+Figure               Printed by      Sign-off figure              Limit
+==================== =============== ============================ ==================================
+ack_latency_cycles   latency         bench_max_ack_latency_cycles At most 7 (goal)
+sustained_mfps       workload        bench_min_sustained_mfps     At least 531.0 (goal)
+one_bank_mfps        one_bank        bench_one_bank_mfps          At least 531.0, checked by the run
+one_bank_merges_mfps one_bank_merges bench_one_bank_merges_mfps   At least 531.0 (goal of
+                                                                  ``signoff/mrt.toml``), missed
+==================== =============== ============================ ==================================
 
 2.3 Directed cases
 ------------------
@@ -344,6 +351,59 @@ is therefore reached only with ``clk`` below about 300 MHz, and the bench, which
 runs at the clocks of ``design.json`` only, does not check the wait states that
 interface specification section 7 gives for a late acknowledge.
 
+2.7 One bank with merges
+------------------------
+
+Finding L11 of the design review puts 64 transfers into one bank with one merge
+operation for every 16 arrivals. Each merge operation takes the place of an
+arrival (interface specification, section 4.5), so the bank would carry 16
+arrivals in 34 cycles, or 500.1 M/s at 941 ps.
+
+The arrival rules do not allow that share of merges for long. A merge operation
+is scheduled only when an update moves the base onto a fragment that it takes
+from the overflow table (interface specification, section 4.3). That fragment
+lay at least 64 past the base when it was recorded, so the base must first cross
+a whole window of received fragments, and the merge then moves it one further.
+One transfer therefore makes at most one merge for every 65 arrivals, and 64
+transfers in turn make at most one merge in each round of 64 arrivals.
+
+The one_bank_merges run drives that case. Each transfer sends h + 1 to h + 64
+and then h, for h = 0, 65 and so on, so that h + 64 waits in the overflow table
+and the base jumps from h to h + 64. A lead-in without merges leaves transfer k
+(k = 0 to 63) k + 1 arrivals short of its first jump. The measured part then
+sends one arrival of each transfer in turn for 40 rounds, so that exactly one
+transfer jumps in each round, and the rate is measured as in the one_bank run.
+Merge events are counted over the same windows. The run fails when a transfer
+makes other than one merge event, when the windows hold fewer than 50 or more
+than 80 arrivals a merge, or when arrivals and merges together fall below 531.0
+M/s. The arrival rate is printed as ``one_bank_merges_mfps`` and is judged
+against the 531 M/s of the requirement by a goal in ``signoff/mrt.toml``. The
+run itself then passes, so coverage and the mutants can use it, and the miss
+stands in ``signoff/pending``.
+
+The run gave the results in the following table, from ``signoff run
+signoff/mrt.toml --only lock,design,bench,goals -j 2`` on commit fec8e7c. They
+rest on the behavioural SRAM models and are estimates.
+
+================================== ========================= ==================
+Item                               Value                     Expected
+================================== ========================= ==================
+Arrivals in the 4,096 cycles       2,016                     .
+Merge events in the 40 rounds      40                        40
+Arrivals a merge over the windows  64.9                      64, one a round
+Arrivals and merges                531.3 M/s                 531.35 M/s
+Arrival rate                       523.3 M/s                 523.2 M/s
+Goal bench_one_bank_merges_mfps    At least 531.0, missed    .
+================================== ========================= ==================
+
+The bank runs at one op every two cycles with the merges, so the miss comes from
+the merges alone. The bank's margin over 531 M/s is 0.35 M/s, so about one merge
+in 1,500 arrivals already takes it below the requirement (row R11 of the design
+review), and the densest share that the rules allow costs 8.2 M/s. The goal is
+judged only in a sign-off run that includes ``goals``. CI's partial run (``make
+ci``) prints the figure and does not fail on it, since the goal check needs the
+layout's figures as well.
+
 3. Murphi models
 ================
 
@@ -515,19 +575,28 @@ checkout to GDS and runs the command and the project scripts.
 6. Status
 =========
 
-The eleven runs of section 2, with the checks of section 2.5, pass at
-``UPDATE_PIPES`` = 4 under ``signoff run signoff/mrt.toml --only
+The eleven runs of section 2 before one_bank_merges, with the checks of section
+2.5, pass at ``UPDATE_PIPES`` = 4 under ``signoff run signoff/mrt.toml --only
 lock,design,bench,mutants -j 4``, with the figures in the following table. The
 mutants results are those of section 2.5. Coverage and gate-level simulation
-were not part of that run, and the block is not signed off. The results of the Murphi models are those
-of section 3.3. Misses stand in ``tb/pending`` and ``signoff/pending`` with their
-figures until they are closed, and the bench has none.
+were not part of that run, and the block is not signed off. The one_bank_merges
+run passes its own checks, and its figure misses its goal (section 2.7). The
+results of the Murphi models are those of section 3.3. Misses stand in
+``tb/pending`` and ``signoff/pending`` with their figures until they are closed.
+The bench has one, the goal of section 2.7 (``mrt:goals:bench_one_bank_merges_mfps``).
 
-======================= =========== ========
+======================= =========== ===============
 Figure                  Value       Run
-======================= =========== ========
+======================= =========== ===============
 ack_latency_cycles      7           latency
 sustained_mfps          1,062.7     workload
 one_bank_mfps           531.3       one_bank
-Simulation of all runs  9.5 s       All
-======================= =========== ========
+one_bank_merges_mfps    523.3       one_bank_merges
+Simulation of all runs  9.5 s       All eleven
+======================= =========== ===============
+
+The twelve runs took 14.1 s of simulation together (sign-off figure
+``rtl_simulation_s``) in the run of section 2.7, and the eleven before them
+14.5 s under ``signoff run signoff/mrt.toml --only lock,design,bench -j 2`` on
+commit fff70fa, both on a shared machine. The one_bank_merges run alone took
+0.33 s in a Verilator build with sign-off's options.
