@@ -404,6 +404,27 @@ judged only in a sign-off run that includes ``goals``. CI's partial run (``make
 ci``) prints the figure and does not fail on it, since the goal check needs the
 layout's figures as well.
 
+A copy of the bench in which every transfer sends its fragments in order, built
+with Verilator outside sign-off, fails the run at "transfer 0 made 0 merge
+events, expected 1" and also reports 0.0 arrivals a merge in the windows. The
+check of arrivals and merges together has not been shown to fail, because that
+would need a fault in the RTL.
+
+Coverage and the mutants were run with the twelve runs (``signoff run
+signoff/mrt.toml --only lock,design,bench,coverage,mutants -j 2`` on commit
+fec8e7c). The results equal those of the ``make ci`` run on commit fff70fa,
+which had eleven runs, and are given in the following table. Each mutant has
+the same verdict and is caught by the same run in both lists of mutants.
+
+========= ==================== ============================
+Item      Result               Survivors
+========= ==================== ============================
+Lines     775 of 777, 99.74%   .
+Branches  317 of 318, 99.69%   .
+Mutants   28 of 30, 93.3%      1, 9
+Control   18 of 20, 90.0%      97, 107
+========= ==================== ============================
+
 3. Murphi models
 ================
 

@@ -1102,11 +1102,11 @@ module mrt_tb;
     end
   endtask
 
+  real measured_merge_mfps = 0.0;
+
   // The rate is the mean over window_cycles successive window positions, each
   // window_cycles long. Arrivals come in short bursts, so one window alone can
   // be off by one arrival depending on where it starts.
-  real measured_merge_mfps = 0.0;
-
   task automatic measure_rate(int window_cycles, output real mfps);
     longint totals[$];
     longint merge_totals[$];
