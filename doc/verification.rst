@@ -374,8 +374,8 @@ and the base jumps from h to h + 64. A lead-in without merges leaves transfer k
 sends one arrival of each transfer in turn for 40 rounds, so that exactly one
 transfer jumps in each round, and the rate is measured as in the one_bank run.
 Merge events are counted over the same windows. The run fails when a transfer
-makes other than one merge event, when the windows hold fewer than 50 or more
-than 80 arrivals a merge, or when arrivals and merges together fall below 531.0
+makes other than one merge event for each jump (transfers 40 to 63 make none),
+when the windows hold fewer than 50 or more than 80 arrivals a merge, or when arrivals and merges together fall below 531.0
 M/s. The arrival rate is printed as ``one_bank_merges_mfps`` and is judged
 against the 531 M/s of the requirement by a goal in ``signoff/mrt.toml``. The
 run itself then passes, so coverage and the mutants can use it, and the miss
