@@ -594,36 +594,46 @@ placed block overflowed by 175,092 tracks against 36,626 with the columns on the
 edges (run F2 in ``runs/``).
 
 Update pipeline p serves banks p and p + 4, and both banks stand one above the
-other in one column: pipelines 0 and 1 west, 2 and 3 east, 0 and 2 north. Each
-pipeline then takes the quadrant beside its banks, and the overflow table that
-all four share lies at the centre, equally far from each. The regions are
-given in the following table, in core coordinates with the origin at the
-southwest corner of the 166.698 x 250.290 um core. Only the macros and pins
-are placed by the plan, and the placer puts the logic into these regions by
-itself (run F2).
+other in one column: pipelines 0 and 1 west, 2 and 3 east, 0 and 2 north. The
+overflow table that all four share is read by the M, U and W stages of every
+pipeline, and each of its map bits takes the release and update masks of all
+four, so the table and the lookups form a crossbar between the west and east
+pipelines. Left to itself, the placer packed that logic into the centre of the
+field at the density of the rest, and global routing overflowed in a band down
+the centre line (run R7). During global placement a band from x = 59.8 to 122.8
+um of the core, over its whole height, is held at half density by a placement
+blockage, which is removed before legalization. The table then stretches north
+to south through the middle of the field, and its wiring uses the vertical
+layers as well as the horizontal ones (run F3).
+
+Only the macros, the pins and this band are given by the plan. The placer puts
+each unit where the following table shows, in core coordinates with the origin
+at the southwest corner of the 166.698 x 250.290 um core. Each range holds the
+middle 80% of the unit's cells in run R8's placement.
 
 =============== ============== ============== =========================================
 Region          x (um)         y (um)         Contents
 =============== ============== ============== =========================================
 West column     0 to 28.9      39.4 to 234.4  Banks 5, 1, 4 and 0 from the south
 East column     137.8 to 166.7 39.4 to 234.4  Banks 7, 3, 6 and 2 from the south
-South band      0 to 166.7     0 to 39.4      Sprayer, and control (APB bridge,
-                                              registers, counters, reset synchronizers)
-                                              in its west part; the sprayer also
-                                              reaches north of the band
-Quadrants       28.9 to 137.8  39.4 to 234.4  Pipelines 0 (northwest), 1 (west),
-                                              2 (northeast) and 3 (east); overflow
-                                              table at the centre; dispatch along the
-                                              west column, at the rx pins
-North band      0 to 166.7     234.4 to 250.3 Ack merge, spare entry and ack output
-                                              register, with the result FIFOs below it
+Ack merge       59 to 152      212 to 248     North band, with the result FIFOs
+Dispatch        9 to 71        135 to 245     Northwest, along the west column at the
+                                              rx pins
+Pipeline 0      46 to 113      83 to 212      North of the field, west half
+Pipeline 1      48 to 111      79 to 167      Middle of the field, west half
+Pipeline 2      90 to 137      127 to 214     North of the field, east half
+Pipeline 3      86 to 153      4 to 139       South of the field, east half, and the
+                                              southeast corner below its banks
+Overflow table  57 to 129      34 to 161      Middle and south of the field, in the
+                                              half-density band
+Sprayer         33 to 77       9 to 127       Southwest of the field
+Control         3 to 37        0 to 37        Southwest corner (APB bridge, registers,
+                                              counters, reset synchronizers)
 =============== ============== ============== =========================================
 
-The sprayer shares no signal with the tracker, and its 24,000 cells (run R6)
-take the south band and the south of the field, next to its transmit pins and
-the APB registers. Pipelines 1 and 3 therefore lie north of their southern
-banks (5 and 7), whose read data cross up to 40 um of the sprayer's area on M5
-and M7.
+The sprayer shares no signal with the tracker. Pipelines 1 and 3 lie north of
+and beside their southern banks (5 and 7), and the read data of bank 5 cross
+the sprayer's area on M5 and M7.
 
 9.3 Macros
 ----------
@@ -928,8 +938,8 @@ run measures it, and all rates rest on the behavioural SRAM models.
 13.5 Overflow table
 -------------------
 
-The overflow table is shared by the four pipelines and lies at the centre of
-the field. Its lookup in M, its set or allocation in U and its clear in W run
+The overflow table is shared by the four pipelines and lies in the
+half-density band through the middle and south of the field (section 9.2). Its lookup in M, its set or allocation in U and its clear in W run
 from each pipeline's registers to the table's registers and back within one
 cycle. The centroids of the pipelines are 55 to 75 um from the centre and
 their far corners up to 152 um, which costs up to 60 to 90 ps of wire each way.
