@@ -218,6 +218,7 @@ bench that did not yet check pslverr after an rst_n assertion or the path table
 after the last rst_n pulse of the resets run. Its ten
 survivors are given in the following table with the mutant numbers of that list.
 A mutant is called equivalent here when no input sequence can change any output.
+The results on the current RTL and bench are given in section 2.7.
 
 ====== ============================= ================================================ ===========================
 Mutant Change                        Why it survives                                  Test added
@@ -335,6 +336,7 @@ instance of a module counts once. Coverage is part of ``make ci``. The results
 are given in the following table. The first column comes from ``signoff run
 signoff/mrt.toml --only lock,design,bench,coverage -j 4`` with the bench before
 case A4, and the second from the CI run on the commit that added case A4.
+The current figures, with the one_bank_merges run, are those of section 2.7.
 
 ======== ================== ================== =========
 Item     Before case A4     With case A4       Limit
@@ -588,9 +590,9 @@ timing   corners, parasitics, slack, clocks,      func and shift at SS and FF wi
 project  lock, goals, rebuilt, record             .
 ======== ======================================== ================================================
 
-CI runs ``signoff run --only lock,design,bench`` at each landing, the flow through
-global placement, ``signoff run --early`` on the placed database, and the
-floorplan and scan target script. ``make signoff`` rebuilds the block from a clean
+CI runs ``signoff run --only lock,design,bench,coverage,mutants`` at each
+landing, the flow through placement beside it, ``signoff run --early`` on the
+placed database, and the floorplan and scan target script. ``make signoff`` rebuilds the block from a clean
 checkout to GDS and runs the command and the project scripts.
 
 6. Status
