@@ -24,12 +24,10 @@ if {![grt::have_routes]} {
   error "5_1_grt.odb holds no global routes"
 }
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
-# Only the first pass runs, since global routing left overflow that the
-# repair passes cannot clear. The last iteration is counted from 0, and an
-# end of 1 ran a second pass. On 8 threads the first pass alone peaked at
-# 44.9 GB of the machine's 47 (run R5).
+# Passes are capped at 21 (iterations 0 to 20), so that a route that does not
+# converge still ends with its database and violation report.
 detailed_route \
-  -droute_end_iter         0 \
+  -droute_end_iter         20 \
   -output_drc              [stage_report 5_2_route_drc.rpt] \
   -drc_report_iter_step    5 \
   -verbose                 1
