@@ -8,14 +8,24 @@ source [file join $design_root flow lib util.tcl]
 set_thread_count $thread_count
 file mkdir $report_dir
 
+# ---------------------------------------------------------------- settings
+set mode_sdc [dict create \
+  func  $sdc_files \
+  shift [list [file join $design_root constraints mrt_shift.sdc]]]
+set hold_margin 10
+
+# Every global_route call takes these again, the incremental ones too.
+# Without them an incremental route makes 50 passes over the overflow.
+set congestion_args {-congestion_iterations 2 -allow_congestion}
+
 # ---------------------------------------------------------------- design
 log_step "design"
 suppress_message STA 1212
 read_technology
-read_libraries $corner_names
+read_scene_libraries $corner_names
 read_db [file join $build_dir 4_cts.odb]
 set ::clock_tree_built 1
-read_constraints $sdc_files
+read_modes $mode_sdc
 set_parasitics
 set_cell_limits
 
@@ -28,16 +38,45 @@ set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $route_a
 # ---------------------------------------------------------------- route
 # Congestion is allowed through after two extra passes, so that the routed
 # database shows every class of violation. Each further pass took four
-# minutes and more without clearing it (run R2). The timing repair after the
-# tree stands, and the ECO stage repairs on the routed wires.
+# minutes and more without clearing it (run R2).
 log_step "global route"
-global_route \
-  -congestion_iterations       2 \
+global_route {*}$congestion_args \
   -congestion_report_file      [stage_report 5_1_grt_congestion.rpt] \
   -congestion_report_iter_step 1 \
-  -allow_congestion \
   -verbose
 estimate_parasitics -global_routing
+write_scene_slacks 5_1_grt_before_repair
+write_timing_reports 5_1_grt_before_repair
+
+# ---------------------------------------------------------------- repair
+# The nets that the repair touches are estimated from placement, and all
+# others keep their global-route parasitics. On the global-route source the
+# resizer routes again after every move, and on run R7 that did not end.
+# The touched nets are routed once, after legalizing.
+log_step "electrical repair"
+set cells_before [llength [[ord::get_db_block] getInsts]]
+global_route -start_incremental {*}$congestion_args
+est::set_parasitics_src placement
+repair_design
+set cells_design [llength [[ord::get_db_block] getInsts]]
+puts "electrical repair: [expr {$cells_design - $cells_before}] cells added"
+
+log_step "setup repair"
+repair_timing -setup -skip_last_gasp
+set cells_setup [llength [[ord::get_db_block] getInsts]]
+puts "setup repair: [expr {$cells_setup - $cells_design}] cells added"
+
+log_step "hold repair"
+repair_timing -hold -hold_margin $hold_margin
+set cells_hold [llength [[ord::get_db_block] getInsts]]
+puts "hold repair: [expr {$cells_hold - $cells_setup}] cells added"
+
+log_step "legalize"
+detailed_placement
+
+log_step "incremental route"
+global_route -end_incremental {*}$congestion_args \
+  -congestion_report_file [stage_report 5_1_grt_congestion_repair.rpt]
 
 # ---------------------------------------------------------------- reports
 log_step "reports"
@@ -45,7 +84,8 @@ check_placement -verbose -report_file_name [stage_report 5_1_grt_check_placement
 global_connect
 check_supplies
 estimate_parasitics -global_routing
-report_clock_skew -digits 1
+report_clock_skew -digits 1 -scenes {func_slow func_fast}
+write_scene_slacks 5_1_grt
 write_timing_reports 5_1_grt
 design_area_report 5_1_grt
 write_guides [file join $build_dir route.guide]
