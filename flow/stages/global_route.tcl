@@ -51,8 +51,10 @@ write_timing_reports 5_1_grt_before_repair
 # ---------------------------------------------------------------- repair
 # The nets that the repair touches are estimated from placement, and all
 # others keep their global-route parasitics. On the global-route source the
-# resizer routes again after every move, and on run R7 that did not end.
-# The touched nets are routed once, after legalizing.
+# resizer routes again after its moves, and a trial on run R7 had not ended
+# its electrical repair and route after 35 minutes. The touched nets are
+# routed once, after legalizing, which took 18 s on the tree of run R7's
+# placement.
 log_step "electrical repair"
 set cells_before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental {*}$congestion_args
