@@ -8,28 +8,44 @@ source [file join $design_root flow lib util.tcl]
 set_thread_count $thread_count
 file mkdir $report_dir
 
+# ---------------------------------------------------------------- settings
+set mode_sdc [dict create \
+  func  $sdc_files \
+  shift [list [file join $design_root constraints mrt_shift.sdc]]]
+set hold_margin      10
+set congestion_args  {-congestion_iterations 2 -allow_congestion}
+set route_attempts   3
+
+# The ECO mends a routed block that is near closure. Setup repair stops after
+# this many moves, so that a block far from it (run R6 missed by 650 ps at
+# 5,431 endpoints) still ends the stage and shows its slack.
+set setup_moves      1000
+
 # ---------------------------------------------------------------- design
 log_step "design"
 suppress_message STA 1212
 read_technology
-read_libraries $corner_names
+read_scene_libraries $corner_names
 read_db [file join $build_dir 5_2_route.odb]
 set ::clock_tree_built 1
-read_constraints $sdc_files
+read_modes $mode_sdc
 set_parasitics
 set_cell_limits
+if {![grt::have_detailed_route [ord::get_db_block]]} {
+  error "5_2_route.odb holds no detailed routes"
+}
 
-proc extract_routed {} {
+# ASAP7 has one set of extraction rules, so one SPEF serves every scene.
+proc extract_routed {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file [file join $::platform_dir rcx_patterns.rules]
-  set spef [file join $::build_dir 5_3_eco_extracted.spef]
+  set spef [file join $::build_dir $name.spef]
   write_spef $spef
-  foreach corner $::corner_names {
-    read_spef -corner $corner $spef
+  foreach scene [get_scenes *] {
+    read_spef -corner $scene $spef
   }
 }
 
-# Each cell's master and place, to find what the repair touched.
 proc cell_states {} {
   set states [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -38,77 +54,135 @@ proc cell_states {} {
   return $states
 }
 
-# ---------------------------------------------------------------- timing on the routed wires
-log_step "extraction"
-extract_routed
-write_timing_reports 5_3_eco_before
-# STA gives slack in seconds; format_time prints it in the SDC's unit (ps).
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack  [sta::worst_slack_cmd min]
-puts "routed setup slack [sta::format_time $setup_slack 1], hold slack [sta::format_time $hold_slack 1]"
-
-# ---------------------------------------------------------------- router violations
-# The ECO reroutes what it touches and needs a clean route to start from. With
-# router violations left, the routed database passes through unchanged.
-set channel [open [stage_report 5_2_route_drc.rpt]]
-set router_violations [regexp -all -line {^violation type} [read $channel]]
-close $channel
-if {$router_violations > 0} {
-  puts "ECO skipped: router violations left ($router_violations listed in 5_2_route_drc.rpt, which the router caps at 10,000 a type)"
-  write_db [file join $build_dir 5_3_eco.odb]
-  design_area_report 5_3_eco
-  exit
-}
-
-# ---------------------------------------------------------------- repair
-# The repair runs on the extracted parasitics. Every net whose pins were
-# resized, moved or added is ripped up and routed again.
-log_step "repair"
-set before [cell_states]
-global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -skip_last_gasp
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-set after [cell_states]
-
-set touched {}
-dict for {name state} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
-    set inst [[ord::get_db_block] findInst $name]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
+proc destroy_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
   }
 }
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+# ---------------------------------------------------------------- timing on the routed wires
+log_step "extraction"
+extract_routed 5_3_eco_extracted
+write_scene_slacks 5_3_eco_before
+write_timing_reports 5_3_eco_before
+
+# ---------------------------------------------------------------- repair
+# The repair reads the extracted parasitics, and the nets that it touches are
+# estimated from placement. On a routed database repair_timing would take
+# them from an incremental global route after every move instead, so the
+# routed state is hidden from it while it runs. The incremental route must
+# start ahead of the repair to see what it changes. Started after it, the
+# route took none of the changed nets. Started ahead of it on run R6, whose
+# route held router violations, it stopped the setup repair on a pin that no
+# routed segment reached (GRT-0703), so the stage needs a clean route.
+log_step "electrical repair"
+set before [cell_states]
+global_route -start_incremental {*}$congestion_args
+est::set_parasitics_src placement
+repair_design
+
+rename design_is_routed design_is_routed_saved
+proc design_is_routed {args} {
+  return 0
+}
+
+log_step "setup repair"
+repair_timing -setup -skip_last_gasp -max_iterations $setup_moves
+
+log_step "hold repair"
+repair_timing -hold -hold_margin $hold_margin
+
+rename design_is_routed {}
+rename design_is_routed_saved design_is_routed
+
+# ---------------------------------------------------------------- legalize
+# Cells that the repair left alone are locked, so that only new and resized
+# cells move and no routed neighbour does.
+log_step "legalize"
+set block  [ord::get_db_block]
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+    continue
+  }
+  set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict get $before $name] eq $state} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
-puts "ECO: [llength [dict keys $touched]] nets to route again"
-global_route -end_incremental -congestion_report_file [stage_report 5_3_eco_congestion.rpt]
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose -report_file_name [stage_report 5_3_eco_check_placement.rpt]
+set after [cell_states]
 
+# ---------------------------------------------------------------- reroute
+log_step "incremental route"
+set touched [dict create]
+set changed 0
+dict for {name state} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+    continue
+  }
+  incr changed
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts "ECO: [expr {[dict size $after] - [dict size $before]}] cells added, $changed new or changed, [dict size $touched] nets to route again"
+destroy_wires [dict values $touched]
+global_route -end_incremental {*}$congestion_args \
+  -congestion_report_file [stage_report 5_3_eco_congestion.rpt]
+
+# The router can stop with DRT-1231 on a pin next to the patch whose net was
+# not touched. That net loses its wires as well and the route starts again.
 log_step "detailed route"
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
-detailed_route \
-  -droute_end_iter         3 \
-  -output_drc              [stage_report 5_3_eco_drc.rpt] \
-  -verbose                 1
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {
+    tee -variable route_messages [list detailed_route \
+      -droute_end_iter 3 \
+      -output_drc      [stage_report 5_3_eco_drc.rpt] \
+      -verbose         1]
+  } route_error]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_messages]
+  if {[llength $pins] == 0 || $attempt >= $route_attempts} {
+    error "ECO detailed route, attempt $attempt: $route_error"
+  }
+  set stranded {}
+  foreach {line pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend stranded [$iterm getNet]
+    }
+  }
+  puts "ECO detailed route, attempt $attempt: DRT-1231 on [llength $stranded] nets, routed again"
+  destroy_wires $stranded
+}
+if {![design_is_routed]} {
+  error "the ECO left unrouted nets"
+}
 global_connect
 check_supplies
 
 # ---------------------------------------------------------------- reports
+# The database is written ahead of the extraction, which drops the router's
+# patches.
 log_step "reports"
 write_db [file join $build_dir 5_3_eco.odb]
-extract_routed
+extract_routed 5_3_eco
+write_scene_slacks 5_3_eco
 write_timing_reports 5_3_eco
 design_area_report 5_3_eco
