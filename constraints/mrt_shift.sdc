@@ -89,14 +89,15 @@ set_output_delay {*}$apb_outside -min 0    $apb_outputs
 set_input_delay  {*}$apb_outside -max 4000 -add_delay [get_ports scan_en]
 set_input_delay  {*}$apb_outside -min 0    -add_delay [get_ports scan_en]
 
-# Each delay of scan_en counts from the mean arrival of its own clock, so it
-# times only that clock's registers. Checked against the other clock, the pclk
-# delay read the difference of the two trees' insertion (about 260 ps at SS)
-# as a hold miss at every SE pin on clk, and the clk delay gave the pclk
-# chain a hold check 235 ps too lenient.
-set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+# Each delay of scan_en counts from the mean arrival of its own clock, so its
+# hold check applies only to that clock's registers. Checked against the
+# other clock, the pclk delay read the difference of the two trees' insertion
+# (about 260 ps at SS) as a hold miss at every SE pin on clk, and the clk
+# delay gave the pclk chain a hold check 235 ps too lenient. The setup checks
+# across stay as the bound of these paths.
+set_false_path -hold -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
 # Same reason, the clk delay of scan_en against the pclk chain
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
 
 # ---------------------------------------------------------------------------
 # APB crossings between pclk and clk
