@@ -571,10 +571,12 @@ Total, flat synthesis          86,141  12,504 Optimized across the units
 ============================== ======= ====== ==================================
 
 Placement adds hold, fan-out and timing buffers and taps, about 16% (100,073
-placed instances for 86,141 cells in run F2), and the clock tree and its hold
-repair about 3% more. The planned size is therefore about 100,000 placed
-instances and 103,000 after the tree, twice the requirement's estimate of about
-50,000. The four pipelines alone hold 44,400 cells, and the minimum of four
+placed instances for 86,141 cells in run F2), and the half-density band of
+section 9.2 about 5% more in buffers on its longer wires (105,785 placed in
+run R8). The clock tree with its hold repair in both modes adds about 4%, and
+the repair on global routes 2% (109,845 and 111,892 instances in run R8). The
+planned size is therefore about 106,000 placed instances and 112,000 after
+routing, twice the requirement's estimate of about 50,000. The four pipelines alone hold 44,400 cells, and the minimum of four
 that the architecture accepts is used. The per-path credit update of the sprayer
 could also be shared (about 900 cells fewer in a trial synthesis), and the
 eight stall counters could share one incrementer (an estimated 200 to 300
