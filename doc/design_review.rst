@@ -19,7 +19,9 @@ reviewed in the same way. Rows A6 and A7 are changes of the floorplan that the
 routing runs called for, given with the run that measured them. Rows L1 to L20
 come from a review of the edge-column floorplan, its clock trunk and its power
 grid (specification, sections 9 to 11 and 13), which replaced the tile rows
-after run R6. Each fault is
+after run R6. Rows N1 to N12 come from a review of the half-density band of
+global placement and the regions that run R8 placed with it (sections 9, 10
+and 13). Each fault is
 given in the following table with its failing case, its severity, the fix or the
 reason for none, and the run that covers it.
 
@@ -188,6 +190,49 @@ L18  M5 straps depart from power on M8 and M9 without a   Low        Reason give
 L19  Two-row via stacks block about six M6 tracks each,   Low        Corrected (section 11).                      .
      not a few.
 L20  Channel widths and the size ratio stated loosely.    Low        Corrected (sections 9.1, 9.3).               .
+N1   Far corners of the pipelines' ranges lie 214 to 261  Serious    Open. On global routes after repair the      Run R8 (global routes);
+     um from the table's, 101 to 157 ps each way, and the            table's map into pipeline 2 misses by 38.7   next routed sign-off
+     update loop crosses taps that section 10 does not               ps, next to the worst path (-41.1 ps,
+     balance, so 80 ps of skew applies: 359 ps left for              inside pipeline 2; run R8). Next: table
+     logic against the 13.5 budget.                                  requests registered or the table kept
+                                                                     compact at the pipelines' centroid, with
+                                                                     13.1 and 13.5 redone.
+N2   Bank 0 to the far corner of pipeline 0's range is    Medium     Section 13.2 gives the new distances. The    Next routed sign-off
+     236 um from the window pair and 255 um from the                 repair on routed parasitics must meet them.  (slack)
+     context, 94 to 153 ps against 37 to 65 ps in section
+     13.2.
+N3   Sections 9.2 and 13.2 said pipelines 1 and 3 lie     Medium     Corrected (sections 9.2, 13.2).              .
+     north of their southern banks. Pipeline 3 reaches 35
+     um below bank 7, and pipeline 1's range lies almost
+     inside pipeline 0's.
+N4   Bank 5's pins lie 4 um from the sprayer and 19 um    Medium     Open. The leaf is to be chosen among the     Clock script on the next
+     from pipeline 1, so the nearest ungated flop's leaf             bank's own pipeline flops.                   routed run
+     of section 10 is a sprayer leaf, on a tap that is
+     not balanced to the bank's pipeline.
+N5   At the plan's 45 ps per 50 um, the north, centre and Medium     Open with the clock trunk (clock_trunk in    Clock script on the next
+     pipeline 0 and 2 taps reach 386 to 474 ps of                    signoff/pending).                            routed run
+     insertion against 350 ps.
+N6   The centre tap feeds the result FIFOs, which section Medium     Open with the clock trunk.                   Clock script on the next
+     9.2 now puts in the north band, 75 to 111 um away,                                                           routed run
+     and the dispatch's far corner is 182 um from it.
+N7   The band is 8 um east of the centre line, covers 52% Medium     Section 9.2 states the 50% against 62% (66%  Run F3 (plans Q9 to Q13)
+     of the row area for a table of about 680 um2, and               after the timing-driven passes) and the
+     the plan did not state its density against the                  reason for its position.
+     target.
+N8   The plan gave no figures of the band plan.           Medium     Sections 9.1 and 13.2 give run R8's;         Run R8
+                                                                     runs/route_r8.rst holds the rest.
+N9   Run R8 routes 111,892 instances against the          Serious    Open (placed_instances in signoff/pending).  Run R8
+     requirement's estimate of about 50,000, and section             Section 9.1 derives the size per unit.
+     9.1 called the estimate a target.
+N10  The band runs through the north band and takes 467   Low        Open. The ack merge and the dispatch drive   Run R8 (global routing)
+     of its 2,471 um2 of rows, so the ack merge spreads              most of run R8's remaining overflow; a band
+     24 um south among pipelines 0 and 2 and the                     that ends below the north band is the next
+     dispatch.                                                       plan.
+N11  Bank 5's data cross the sprayer horizontally, on M4  Low        Corrected (section 9.2).                     .
+     and M6, not on M5 and M7.
+N12  Section 9.1 said the RTL had not changed since the   Low        Corrected (section 9.1). The context clock   .
+     freeze, although two changes followed with their                buffer's place in section 10 stands open
+     commits.                                                        with N4.
 ==== ==================================================== ========== ============================================ ==========================
 
 Bench runs are named by their plusargs, and the Murphi models

@@ -504,7 +504,7 @@ not end on the first stage of a synchronizer.
 
 The outline follows from the macro area and the cell area of the first
 synthesis with scan flops, at 52% utilization and 1.5:1. The RTL is frozen at
-commit b5afc9b (the files under ``rtl/`` have not changed since), after the
+commit b5afc9b, after the
 first full pass from a clean checkout (run R6 in ``runs/``), and the outline
 below is fixed from then on: core 166.698 x 250.290 um, die 171.0 x 254.6 um.
 After the freeze an RTL change needs a reason from a report, a review or a
@@ -512,7 +512,8 @@ failing test, which its commit names. Run R6 gave two such reasons: the block
 was more than twice the target of about 50,000 placed instances, and the long
 nets between the update pipelines and the overflow table missed setup by 650.3
 ps on routed parasitics. The sprayer's shared feedback adjuster (section 6) and
-the overflow table's clear (section 5.3) were changed for them (run F2).
+the overflow table's clear (section 5.3) were changed for them (run F2,
+commits 120cd06 and 1634cf6). No other RTL change followed.
 
 The macros cover 16 x 16.72 x 21.60 + 8 x 8.36 x 42.00 = 5,778.4 + 2,809.0 =
 8,587.4 um2. The plan estimated 7,800 um2 of cells for eight pipelines, which
@@ -633,9 +634,18 @@ Control         3 to 37        0 to 37        Southwest corner (APB bridge, regi
                                               counters, reset synchronizers)
 =============== ============== ============== =========================================
 
-The sprayer shares no signal with the tracker. Pipelines 1 and 3 lie north of
-and beside their southern banks (5 and 7), and the read data of bank 5 cross
-the sprayer's area on M5 and M7.
+The sprayer shares no signal with the tracker. The ranges of pipelines 0 and
+1 overlap over most of pipeline 1's, and pipeline 3 reaches 35 um below its
+southern bank (7), so the far bank of each pipeline differs from the plan of
+run F2 (section 13.2). The read data of bank 5 cross the sprayer's area to
+pipeline 1 on the horizontal layers M4 and M6.
+
+The band from x = 59.8 to 122.8 um has a maximum density of 50% against the
+placer's target of 62% elsewhere, which its timing-driven passes raised to 66%
+as they added buffers (run R8). The band lies 8 um east of the centre line because run R7's
+overflow did (x = 78 to 103 um), and it covers 52% of the row area. A band
+that ends below the north band would leave the ack merge its rows (design
+review, N10).
 
 9.3 Macros
 ----------
@@ -882,9 +892,11 @@ Left for logic and wire, before the 5% derate ((880 - 240 - 40) / 1.05) 571
 ======================================================================= ====
 
 These 571 ps cover the depth mux, the forward mux, the class compares and the
-wire from the far macro of the pipeline. Pipelines 1 and 3 lie north of their
-southern banks (section 9.2), so that wire is up to about 93 um from a window
-pair and 109 um from a context, 37 to 65 ps. The macros' SS timing is not
+wire from the far macro of the pipeline. In the placement of run F2 that wire was up
+to about 93 um from a window pair and 109 um from a context, 37 to 65 ps. With
+the band of section 9.2 the far corners of the pipelines' ranges lie up to 236
+um from a window pair and 255 um from a context (bank 0 to pipeline 0), 94 to
+153 ps, which the repair on routed parasitics must meet (design review, N2). The macros' SS timing is not
 modelled, and the kit's cells are 1.34 to 1.42 times slower at SS than at TT,
 so a read path should keep about 70 ps of slack beyond this budget. The
 forward and follow compares are made in R and registered, and the classes compare the base block with

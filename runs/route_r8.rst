@@ -87,7 +87,9 @@ table's ``entry_map`` (-126.3 ps). Its flop drove 25 fF at 328 ps of slew, and
 a wire buffer drove a long net whose far end saw 307 ps, so the repair on
 global routes found most of it. The repair estimates the nets that it touches
 from placement, and one incremental route of those nets gave back part of
-its gain: the stage ends at -41.1 ps, within 5% of the period. Hold at FF
+its gain: the stage ends at -41.1 ps, within 5% of the period. Its worst
+path lies inside pipeline 2 (``u_onehot`` to ``w_map_high``), and the next
+runs from the table's ``entry_map`` into the same pipeline (-38.7 ps). Hold at FF
 misses by 1.6 ps at one pin, after the reroute.
 
 3. Open
