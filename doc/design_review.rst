@@ -271,5 +271,11 @@ L11  The one_bank_merges run passes its own checks and gives 523.3 M/s of
      arrivals against 531.0 (commit fec8e7c, an estimate on the abstract SRAM
      models). Open as a goal of the sign-off (``signoff/pending``,
      mrt:goals:bench_one_bank_merges_mfps).
+N1   Run R8 on global routes after repair: the table's map into pipeline 2
+     misses by 38.7 ps, the worst path by 41.1 ps. Open until a routed
+     sign-off; N2, N4, N5 and N6 wait for the same run.
+N9   Run R8: 105,785 placed, 111,892 after the repair on global routes. Open.
+N10  Run R8: of the 1,532 tracks of overflow left after the repair, nets of the
+     ack merge and the dispatch make up most of the gcell entries. Open.
 ==== =========================================================================
 
