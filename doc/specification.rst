@@ -644,8 +644,8 @@ The band from x = 59.8 to 122.8 um has a maximum density of 50% against the
 placer's target of 62% elsewhere, which its timing-driven passes raised to 66%
 as they added buffers (run R8). The band lies 8 um east of the centre line because run R7's
 overflow did (x = 78 to 103 um), and it covers 52% of the row area. A band
-that ends below the north band would leave the ack merge its rows (design
-review, N10).
+that ended at y = 198 um of the core, to leave the ack merge the rows of the
+north band, overflowed eight times as much (plan Q14 of run F3).
 
 9.3 Macros
 ----------

@@ -58,6 +58,7 @@ Q10  Block x 62 to 124 um, y 70 to 200 um, at 50%       102,701 1.86  50.0%  22,
 Q11  Band x 72 to 112 um, full height, at 50%           103,416 1.90  51.3%  11,892   -149.6
 Q12  Band x 66 to 120 um, full height, at 45%           105,279 2.09  57.1%  5,866    -157.8
 Q13  Band x 62 to 125 um, full height, at 50%           105,785 2.09  57.1%  2,276    -113.3
+Q14  Band of Q13 ending at y = 200 um                   104,817 2.17  59.0%  19,532   -123.2
 ==== ================================================== ======= ===== ====== ======== ========
 
 Coordinates are those of the die. Each band or block is a placement blockage
@@ -90,6 +91,12 @@ and at the east column's middle gap.
 
 .. image:: floorplan_f3_congestion.png
    :width: 400
+
+Plan Q14 was run after run R8 and its review (design review, N10), which
+proposed ending the band below the north band to give the ack merge its rows.
+The crowd then formed north of the band's end, over M2 and M4 (9,366 and
+6,431 tracks), and the overflow rose eightfold, so the band keeps the full
+height.
 
 3. Result
 =========
