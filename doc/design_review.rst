@@ -224,7 +224,7 @@ N8   The plan gave no figures of the band plan.           Medium     Sections 9.
 N9   Run R8 routes 111,892 instances against the          Serious    Open (placed_instances in signoff/pending).  Run R8
      requirement's estimate of about 50,000, and section             Section 9.1 derives the size per unit.
      9.1 called the estimate a target.
-N10  The band runs through the north band and takes 467  Low        Open. A band ending at y = 198 um of the     Run F3, plan Q14
+N10  The band runs through the north band and takes 467   Low        Open. A band ending at y = 198 um of the     Run F3, plan Q14
      of its 2,471 um2 of rows, so the ack merge spreads              core overflowed by 19,532 tracks against
      24 um south among pipelines 0 and 2 and the                     2,276 (plan Q14), so the band keeps the
      dispatch.                                                       full height. The ack merge and the dispatch
