@@ -63,7 +63,7 @@ R7    120cd06, edge columns,    global      -231.1    -160.8      -36.1    17,38
                                 repair      route     route       global   usage
                                                                   route
 F3    120cd06 floorplan, centre placement,  -113.3    -8.7        .        2,276    .         105,785       floorplan_f3.rst
-      band plans Q7 to Q13;     global                                     (Q13)              cells
+      band plans Q7 to Q14;     global                                     (Q13)              cells
       Q13 taken in fa961da      route                                                         (Q13)
 R8    fa961da to b179494,       global      -41.1     -2.3        -1.6     1,532    .         55.9% after   route_r8.rst
       band plan, clean clone,   route with  at global at global   at FF,   after              the repair
