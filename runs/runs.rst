@@ -65,10 +65,10 @@ R7    120cd06, edge columns,    global      -231.1    -160.8      -36.1    17,38
 F3    120cd06 floorplan, centre placement,  -113.3    -8.7        .        2,276    .         105,785       floorplan_f3.rst
       band plans Q7 to Q14;     global                                     (Q13)              cells
       Q13 taken in fa961da      route                                                         (Q13)
-R8    fa961da to b179494,       global      -41.1     -2.3        -1.6     1,532    .         55.9% after   route_r8.rst
-      band plan, clean clone,   route with  at global at global   at FF,   after              the repair
-      both modes repaired       repair      route     route       global   repair
-                                                                  route
+R8    fa961da to b179494,       detailed    -41.1     -2.3        -1.6     1,532    106,006   55.9% after   route_r8.rst
+      band plan, clean clone,   route, pass at global at global   at FF,   after    after     the repair
+      both modes repaired       0 of up to  route     route       global   repair   pass 0
+                                21                                route
 ===== ========================= =========== ========= =========== ======== ======== ========= ============= =================
 
 The function runs are recorded in ``function_b1.rst`` (bench, mutants and
