@@ -371,7 +371,7 @@ transfers in turn make at most one merge in each round of 64 arrivals.
 
 The one_bank_merges run drives that case. Each transfer sends h + 1 to h + 64
 and then h, for h = 0, 65 and so on, so that h + 64 waits in the overflow table
-and the base jumps from h to h + 64. A lead-in without merges leaves transfer k
+and the base jumps from h to h + 64. A warm-up without merges leaves transfer k
 (k = 0 to 63) k + 1 arrivals short of its first jump. The measured part then
 sends one arrival of each transfer in turn for 40 rounds, so that exactly one
 transfer jumps in each round, and the rate is measured as in the one_bank run.

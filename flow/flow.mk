@@ -45,7 +45,7 @@ views:          $(MRT_BUILD)/views/mrt_SS.lib $(MRT_BUILD)/views/mrt_FF.lib $(MR
 layout_picture: $(MRT_BUILD)/layout.png
 gds_picture:    $(MRT_BUILD)/6_final.png
 
-# ---------------------------------------------------------------- helpers
+# ---------------------------------------------------------------- stamps and runs
 # $(call mrt_stamp,files,extra text)
 define mrt_stamp
 @mkdir -p $(@D)

@@ -1338,7 +1338,7 @@ module mrt_tb;
     streams_clear();
     stream_random = 0;
 
-    // Lead-in leaves transfer k with k + 1 arrivals to its jump, so that in
+    // Warm-up leaves transfer k with k + 1 arrivals to its jump, so that in
     // the measured rounds, one transfer of 64 jumps in each round.
     for (int k = 0; k < STREAMS; k++) begin
       length = 64 - k + ROUNDS;
@@ -1349,7 +1349,7 @@ module mrt_tb;
     end
     stream_run();
     settle();
-    if (summary[0] != 0) fail($sformatf("one_bank_merges: %0d merge events in the lead-in", summary[0]));
+    if (summary[0] != 0) fail($sformatf("one_bank_merges: %0d merge events in the warm-up", summary[0]));
 
     // measured rounds
     for (int k = 0; k < STREAMS; k++) stream_todo[k] = rest[k];

@@ -50,7 +50,7 @@ proc read_modes {mode_files} {
     if {[sta::cmd_mode_name] ne $mode} {
       error "read_modes: command mode is [sta::cmd_mode_name], not $mode"
     }
-    # The port helper refuses a second input delay with a reference pin on
+    # The port procedure refuses a second input delay with a reference pin on
     # one port, since OpenSTA crashes once such a delay is replaced. Each
     # mode keeps delays of its own, so the record of the mode before is
     # cleared.

@@ -79,7 +79,7 @@ var
   held    : array [Transfer] of array [Sequence] of boolean;
 
 -- ----------------------------------------------------------------------------
--- Helpers
+-- Functions
 -- ----------------------------------------------------------------------------
 
 function complete(t: Transfer): boolean;

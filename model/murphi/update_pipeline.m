@@ -158,7 +158,7 @@ var
   golden_received: array [Transfer] of array [Sequence] of boolean;
 
 -- ----------------------------------------------------------------------------
--- Common helpers
+-- Common functions
 -- ----------------------------------------------------------------------------
 
 function complete(c: Context): boolean;
