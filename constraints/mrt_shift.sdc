@@ -94,13 +94,19 @@ set_input_delay  {*}$apb_outside -min 0    -add_delay [get_ports scan_en]
 # delay read the difference of the two trees' insertion (about 260 ps at SS)
 # as a hold miss at every SE pin on clk, and the clk delay gave the pclk
 # chain a hold check 235 ps too lenient. Across the clocks scan_en is bounded
-# like the APB crossings below, with no hold check.
-set_max_delay 941 -ignore_clock_latency \
+# by one shift period with the trees' insertion left out, which is the setup
+# check that the two clocks' common 10 ns edges give, without the difference
+# of their trees; there is no hold check. The tester drives scan_en 4 ns
+# after the edge, so the bound leaves the 6 ns that a register of its own
+# clock has. A bound of 941 ps (the core period) could not be met by any
+# netlist, since it counts the 4 ns input delay too (shift setup -6,203.5 ps
+# on run R8's repaired global routes, with a 3.3 ns buffer chain on scan_en).
+set_max_delay $clk_period -ignore_clock_latency \
     -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
 # pclk delay of scan_en, no hold check against the clk registers
 set_false_path -hold \
     -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
-set_max_delay 941 -ignore_clock_latency \
+set_max_delay $pclk_period -ignore_clock_latency \
     -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
 # clk delay of scan_en, no hold check against the pclk registers
 set_false_path -hold \
