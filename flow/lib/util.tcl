@@ -77,6 +77,13 @@ proc set_cell_limits {} {
   set_dont_use $cells
 }
 
+proc set_route_adjustments {} {
+  set_routing_layers -signal $::min_signal_layer-$::max_signal_layer -clock M4-$::max_signal_layer
+  foreach {layer share} $::route_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+  }
+}
+
 proc log_step {name} {
   if {![info exists ::step_start]} {
     set ::step_start [clock seconds]

@@ -85,6 +85,14 @@ set min_signal_layer   M2
 set max_signal_layer   M7
 set pin_layer_x        M4
 set pin_layer_y        M5
+# Share of each layer's tracks that global routing leaves unused. M2 and M3
+# keep the most for the cells' pin access, which the detailed router does on
+# them, and the upper layers, with no pins, route close to their tracks. With
+# 0.25 on every layer, run R8 left 106,006 violations after the first pass of
+# detailed routing, 53% of them on M2; at these shares M2 carries 30% less
+# global-route wire, and 20 passes leave no overflow (run G1, plan e1).
+set route_adjustments  {M2 0.45 M3 0.30 M4 0.20 M5 0.15 M6 0.10 M7 0.10}
+set route_passes       20
 
 # ---------------------------------------------------------------- placement
 set place_density      0.62

@@ -80,6 +80,7 @@ write_timing_reports 5_3_eco_before
 # routed segment reached (GRT-0703), so the stage needs a clean route.
 log_step "electrical repair"
 set before [cell_states]
+set_route_adjustments
 global_route -start_incremental {*}$congestion_args
 est::set_parasitics_src placement
 repair_design

@@ -30,17 +30,18 @@ set_parasitics
 set_cell_limits
 
 # ---------------------------------------------------------------- layers
-# Clock nets stay on M4 and above, where the tree was estimated.
-set route_adjustment 0.25
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
-set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $route_adjustment
+# Clock nets stay on M4 and above, where the tree was estimated. Each layer
+# keeps the share of setup.tcl.
+set_route_adjustments
 
 # ---------------------------------------------------------------- route
-# Congestion is allowed through after two extra passes, so that the routed
-# database shows every class of violation. Each further pass took four
-# minutes and more without clearing it (run R2).
+# The first route makes up to $route_passes extra passes over its overflow: on
+# run R8's repaired database they took 25 minutes and cleared 938 tracks
+# (run G1; on run R2's 172,617 tracks each pass had taken four minutes
+# without clearing them). Congestion that remains is allowed through, so
+# that the routed database shows every class of violation.
 log_step "global route"
-global_route {*}$congestion_args \
+global_route -congestion_iterations $route_passes -allow_congestion \
   -congestion_report_file      [stage_report 5_1_grt_congestion.rpt] \
   -congestion_report_iter_step 1 \
   -verbose

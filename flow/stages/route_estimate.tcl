@@ -18,11 +18,11 @@ read_constraints $sdc_files
 set_parasitics
 
 # ---------------------------------------------------------------- route
-# Same layers, adjustment and passes as the global routing stage, but on the
-# placed block without the tree, so a plan is judged in minutes.
+# Same layers and adjustments as the global routing stage, but two passes
+# over the overflow, on the placed block without the tree, so that a plan is
+# judged in minutes.
 log_step "global route"
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
-set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
+set_route_adjustments
 global_route \
   -congestion_iterations       2 \
   -congestion_report_file      [stage_report 3_place_route_congestion.rpt] \
