@@ -259,7 +259,12 @@ C5   As for R7.
 A4   As for R7. The simulation holds each reset for at least 100 ns.
 R8   Shift-mode setup is met in run R6; shift-mode hold misses by 234.7 ps at
      SS on the scan_en paths to the SE pins, with the rest of the routed
-     timing (``signoff/pending``, mrt:slack).
+     timing (``signoff/pending``, mrt:slack). The hold miss came from the
+     pclk delay of scan_en checked at clk registers (commit 5cee29c). The
+     bound across the clocks of commit adc413c (941 ps) counted the 4 ns input
+     delay and failed by 6,203.5 ps on run G1's global routes; commit 2c24a34
+     bounds it by the 10 ns shift period, +627.0 ps at SS on the same routes
+     (``runs/route_g1.rst``). Open until a routed sign-off.
 R10  Run R6 placed 114,530 instances against the plan's 50,000 or so, run R7
      100,221 after the changes of run F2 (specification, section 9.1).
 R12  The sign-off read a port register skew of 80.9 ps at SS against 47.05 ps,
@@ -277,6 +282,9 @@ N1   Run R8 on global routes after repair: the table's map into pipeline 2
      sign-off; N2, N4, N5 and N6 wait for the same run.
 N9   Run R8: 105,785 placed, 111,892 after the repair on global routes. Open.
 N10  Run R8: of the 1,532 tracks of overflow left after the repair, nets of the
-     ack merge and the dispatch make up most of the gcell entries. Open.
+     ack merge and the dispatch make up most of the gcell entries. Run G1:
+     with the layer adjustments of commit 419fc34 and 20 passes, global
+     routing of run R8's repaired database leaves no overflow. Detailed
+     routing of it (run R9) left no marker in the north after pass 5.
 ==== =========================================================================
 

@@ -470,7 +470,12 @@ shift 10 ns  10 ns Free input, 4 ns           4 ns on every port
 
 ``scan_en`` is left free in shift because a clock gate whose test enable is held
 at 1 passes no edge in the timer, and its registers would be neither timed nor
-repaired for hold. Hold repair runs with the constraints of both modes.
+repaired for hold. Hold repair runs with the constraints of both modes. Each
+clock's registers take the delay of ``scan_en`` that counts from that clock.
+Across the two clocks, ``scan_en`` is bounded by one shift period (10 ns) with
+the trees' insertion left out, and has no hold check, since the difference of
+the two trees' insertion (about 260 ps at SS) is no property of the tester's
+timing.
 
 8.4 Scan
 --------

@@ -69,6 +69,13 @@ R8    fa961da to b179494,       detailed    -41.1     -2.3        -1.6     1,532
       band plan, clean clone,   route, pass at global at global   at FF,   after    after     the repair
       both modes repaired       0 of up to  route     route       global   repair   pass 0
                                 21                                route
+G1    R8 repaired database,     global      -193.0    -26.2       -30.2    0 (e1)   .         111,892       route_g1.rst
+      plans e1 to e3; e1 taken  route       (e1)      (e1)        at FF                       cells
+      in 419fc34                                                  (e1)
+R9    G1 plan e1, 2c24a34,      detailed    .         .           .        0        2,674     111,892       route_r9.rst
+      12 threads                route,                                              after     cells
+                                stopped in                                          pass 5
+                                pass 6
 ===== ========================= =========== ========= =========== ======== ======== ========= ============= =================
 
 The function runs are recorded in ``function_b1.rst`` (bench, mutants and
