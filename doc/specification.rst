@@ -645,9 +645,13 @@ southern bank (7), so the far bank of each pipeline differs from the plan of
 run F2 (section 13.2). The read data of bank 5 cross the sprayer's area to
 pipeline 1 on the horizontal layers M4 and M6.
 
-The band from x = 59.8 to 122.8 um has a maximum density of 50% against the
-placer's target of 62% elsewhere, which its timing-driven passes raised to 66%
-as they added buffers (run R8). The band lies 8 um east of the centre line because run R7's
+The band from x = 59.8 to 122.8 um is a blockage of 50% maximum density. The
+placer counts its blocked half as taken area and applies its target of 62% to
+the rest, so the band's cells fill 28 to 33% of its rows and those beside it
+61 to 65% (run R8's legalized placement, measured in run F4). Run R9's last detailed-routing violations stood in those
+columns, and the legalizer keeps one free site on each side of every cell for
+pin access (run F4); a lower target beside the band with a denser band moved
+the overflow back over the band (plan Q16). The band lies 8 um east of the centre line because run R7's
 overflow did (x = 78 to 103 um), and it covers 52% of the row area. A band
 that ended at y = 198 um of the core, to leave the ack merge the rows of the
 north band, overflowed eight times as much (plan Q14 of run F3).

@@ -80,10 +80,10 @@ clean.
 - East, x 120 to 136 um, y 55 to 85 um (307 markers): the overflow
   table's cells at the same edge.
 
-The cells stand at 60 to 65% of the rows' area in the columns beside the band
+The cells stand at 55 to 65% of the rows' area in the columns beside the band
 (x 32 to 60 um and 124 to 136 um) and at 28 to 33% inside it, as the following
-table of run R8's placement (4 um bins, y 40 to 230 um, macros excluded)
-shows. The band's blockage at 50% density gives the global placer a target of
+table of run R8's placement (4 um strips, y 40 to 230 um, macros excluded;
+``floorplan_f4_density.py`` in this folder) shows. The band's blockage at 50% density gives the global placer a target of
 0.62 x 0.5 = 31% there, so the cells it keeps out stand at the full target
 density beside it. The clusters lie in these columns, but not all of the
 columns hold markers (x 48 to 60 um has few at 62 to 64%), so density alone
@@ -93,13 +93,13 @@ come on top.
 ============= ====== ====== ====== ====== ====== ====== ====== ====== ======
 x (um)        32     36     40     44     48     52     56     60     64
 ============= ====== ====== ====== ====== ====== ====== ====== ====== ======
-Cell area     52.5%  61.5%  63.0%  62.9%  64.5%  61.8%  60.2%  44.1%  32.2%
+Cell area     55.0%  61.5%  63.0%  62.9%  64.5%  61.9%  61.4%  44.1%  32.2%
 ============= ====== ====== ====== ====== ====== ====== ====== ====== ======
 
 ============= ====== ====== ====== ====== ====== ====== ====== ====== ======
 x (um)        100    104    108    112    116    120    124    128    132
 ============= ====== ====== ====== ====== ====== ====== ====== ====== ======
-Cell area     28.6%  27.5%  31.1%  30.0%  29.4%  28.4%  50.6%  55.5%  61.7%
+Cell area     28.7%  28.8%  31.1%  30.0%  29.4%  28.4%  50.8%  55.5%  63.0%
 ============= ====== ====== ====== ====== ====== ====== ====== ====== ======
 
 3. Next
@@ -108,4 +108,7 @@ Cell area     28.6%  27.5%  31.1%  30.0%  29.4%  28.4%  50.6%  55.5%  61.7%
 The density beside the band, the roots of the sprayer's gated clocks and the
 pipelines' nets at the band's east edge are the causes to take down, judged at
 placement and global routing and then by the route itself, at about 3.5 hours
-to pass 5 on this machine.
+to pass 5 on this machine. Run F4 (``floorplan_f4.rst``) tried four placement
+plans against the density; the legalizer's padding of one site is taken, and
+a lower density beside the band is not, since it moves the overflow back over
+the band.

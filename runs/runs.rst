@@ -76,6 +76,9 @@ R9    G1 plan e1, 2c24a34,      detailed    .         .           .        0    
       12 threads                route,                                              after     cells
                                 stopped in                                          pass 5
                                 pass 6
+F4    7f16cc0, R8 floorplan,    placement,  -143.4    -22.2       .        0 (Q15,  .         105,785       floorplan_f4.rst
+      plans Q15 to Q18; Q15     global      (Q15, 20  (Q15)                20                 cells
+      taken                     route       passes)                        passes)            (Q15)
 ===== ========================= =========== ========= =========== ======== ======== ========= ============= =================
 
 The function runs are recorded in ``function_b1.rst`` (bench, mutants and

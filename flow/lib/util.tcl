@@ -84,6 +84,10 @@ proc set_route_adjustments {} {
   }
 }
 
+proc set_legalizer_padding {} {
+  set_placement_padding -global -left $::legalizer_padding -right $::legalizer_padding
+}
+
 proc log_step {name} {
   if {![info exists ::step_start]} {
     set ::step_start [clock seconds]

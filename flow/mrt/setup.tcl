@@ -96,6 +96,12 @@ set route_passes       20
 
 # ---------------------------------------------------------------- placement
 set place_density      0.62
+# Free sites that the legalizer keeps on each side of a cell, for pin access
+# on M1 and M2. The global placer does not read them. Run R9's last routing
+# violations stood where the cells fill 61 to 65% of the rows; with one site,
+# the global route of run R8's placement leaves no overflow after 20 passes
+# and setup reads -143.4 ps against -175.0 ps without (run F4, plan Q15).
+set legalizer_padding  1
 set slvt_passes        6
 set slvt_share         0.30
 set scan_chain_count   8

@@ -34,6 +34,7 @@ source [file join $design_root flow mrt clock.tcl]
 # before any timing repair.
 set ::clock_tree_built 1
 read_modes $mode_sdc
+set_legalizer_padding
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew -digits 1 -scenes {func_slow func_fast}

@@ -116,6 +116,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+set_legalizer_padding
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -75,6 +75,7 @@ set cells_hold [llength [[ord::get_db_block] getInsts]]
 puts "hold repair: [expr {$cells_hold - $cells_setup}] cells added"
 
 log_step "legalize"
+set_legalizer_padding
 detailed_placement
 
 log_step "incremental route"

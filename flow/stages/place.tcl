@@ -66,6 +66,7 @@ repair_timing -setup -skip_last_gasp
 
 # ---------------------------------------------------------------- legalize
 log_step "legalize"
+set_legalizer_padding
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name [stage_report 3_place_check_placement.rpt]
