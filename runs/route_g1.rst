@@ -14,7 +14,8 @@ tracks as adjustment (the platform's value) and made two passes over its
 overflow. Run G1 routed run R8's repaired database (``5_1_grt.odb``, 111,892
 cells, after the repair of both modes) again from the start with
 ``route_g1_plan.tcl`` (this folder), on 4 threads each, three plans side by
-side. The placement and the cells are the same in every plan.
+side, with the flow, libraries and SDCs of commit a8702c4 (the shift SDC of
+commit adc413c); commit 419fc34 then put plan e1's settings into the flow. The placement and the cells are the same in every plan.
 
 1. Plans
 ========
