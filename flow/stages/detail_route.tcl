@@ -24,10 +24,13 @@ if {![grt::have_routes]} {
   error "5_1_grt.odb holds no global routes"
 }
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
-# Passes are capped at 21 (iterations 0 to 20), so that a route that does not
-# converge still ends with its database and violation report.
+# Passes are capped at six (iterations 0 to 5), so that the stage ends with
+# its database and violation report well inside its time-out: on 12 threads
+# run R9 took 3 hours 16 minutes to the end of pass 5 (2,674 violations, from
+# 73,936 after pass 0) and had not ended pass 6 at 3 hours 23 minutes. The
+# ECO stage's detailed route continues from the routed database.
 detailed_route \
-  -droute_end_iter         20 \
+  -droute_end_iter         5 \
   -output_drc              [stage_report 5_2_route_drc.rpt] \
   -drc_report_iter_step    5 \
   -verbose                 1

@@ -34,6 +34,48 @@ set_cell_limits
 # keeps the share of setup.tcl.
 set_route_adjustments
 
+# ---------------------------------------------------------------- clock rules
+# The tree builder gives the upper levels of every tree a double-spacing
+# rule, the trees below the sprayer's 128 clock gates as well, which drive 26
+# or 10 flops each within a few microns. In run R9, 328 of the 2,674 markers
+# left after the fifth pass of detailed routing lay on nets of those trees,
+# 230 of them on a root with the rule, among the densest cells of the block.
+# The rule stays on the trees of clk and pclk above the clock gates; a net
+# below a clock gate, through clock buffers, routes by the default rule.
+proc below_clock_gate {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getInst] getMaster]
+    if {[string match ICG* [$master getName]]} {
+      return 1
+    }
+    if {![string match BUF* [$master getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+set ruled 0
+set released 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  incr ruled
+  if {[below_clock_gate $net]} {
+    $net setNonDefaultRule NULL
+    incr released
+  }
+}
+puts "clock rules: $released of $ruled nets below a clock gate route by the default rule"
+
 # ---------------------------------------------------------------- route
 # The first route makes up to $route_passes extra passes over its overflow: on
 # run R8's repaired database they took 25 minutes and cleared 938 tracks
