@@ -3,9 +3,9 @@
    floorplan_f4.rst : placement plans against the density beside the band
    ==========================================================================
 
-========================================================
-Run F4: density beside the centre band, plans Q15 to Q18
-========================================================
+=========================================================
+Run F4: density beside the centre band, plans Q15 to Q19
+=========================================================
 
 Run R9's detailed route left its last violations in the columns beside the
 centre band, where the placer packs the cells at its full target density
@@ -80,3 +80,29 @@ after 20 passes; what it does to detailed routing, which the global route
 cannot show, is for the next routed run to measure. Plan Q16's lower density
 beside the band is not taken: the overflow it moves over the band does not
 clear in 20 passes and its detours cost 307 ps of setup against Q13n.
+
+4. Plan Q19: the global placer's padding
+========================================
+
+Plan Q19 is plan Q15 (a clone of commit 7f16cc0 with the legalizer padding)
+with ``-pad_left 1 -pad_right 1`` on both ``global_placement`` calls of
+``flow/stages/place.tcl``, placed from the same floorplan on 4 threads (479
+s) and routed by the same route estimate (92 s, two passes).
+
+==== ======================================= ========== ========== ======== ======== ==========
+Plan Change against run R8                   Beside the In the     Overflow WNS (ps) TNS (ns)
+                                             band (max) band       2 passes
+==== ======================================= ========== ========== ======== ======== ==========
+Q15  legalizer padding of one site each side 64.5%      28 to 33%  1,266    -75.5    -7.1
+Q19  Q15 and the global placer's padding of  66.2%      28 to 33%  1,732    -88.6    -31.4
+     one site each side
+==== ======================================= ========== ========== ======== ======== ==========
+
+The global placer counts the padding as cell area: its utilization rose to
+73.3% of the free area (``GPL-0019``), it set the target of 0.62 aside as too
+low (``GPL-0302``) and placed at 0.74, so that the padded cells stand as
+densely as the unpadded ones did. The west columns came out at 52.0 to 66.2%
+(Q15: 54.8 to 64.5%), the east ones at 53.0 to 56.9% (50.4 to 63.0%), and
+overflow and slack are worse. Plan Q19 is not taken: as with plan Q18, a
+rule that takes area from the placer raises its minimum feasible density
+instead of lowering the density beside the band.

@@ -77,7 +77,7 @@ R9    G1 plan e1, 2c24a34,      detailed    .         .           .        0    
                                 stopped in                                          pass 5
                                 pass 6
 F4    7f16cc0, R8 floorplan,    placement,  -143.4    -22.2       .        0 (Q15,  .         105,785       floorplan_f4.rst
-      plans Q15 to Q18; Q15     global      (Q15, 20  (Q15)                20                 cells
+      plans Q15 to Q19; Q15     global      (Q15, 20  (Q15)                20                 cells
       taken                     route       passes)                        passes)            (Q15)
 R10   895a3b5, make signoff     clock tree  -0.7      -0.0007     +9.5 at  .        .         55.2% at      route_r10.rst
       from a clean clone; later (recorded)                        FF                          the tree
