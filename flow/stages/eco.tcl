@@ -75,9 +75,15 @@ write_timing_reports 5_3_eco_before
 # them from an incremental global route after every move instead, so the
 # routed state is hidden from it while it runs. The incremental route must
 # start ahead of the repair to see what it changes. Started after it, the
-# route took none of the changed nets. Started ahead of it on run R6, whose
-# route held router violations, it stopped the setup repair on a pin that no
-# routed segment reached (GRT-0703), so the stage needs a clean route.
+# route took none of the changed nets.
+#
+# The setup repair keeps every buffer. Its first move removes buffers, and
+# removing one on a routed net makes the global router join the two nets'
+# routes at the buffer's pin, where a route taken from detailed wires need
+# not have a segment end: on runs R6 and R11 the repair stopped with GRT-0703
+# (no segment connects to the pin position) at its first move. That error is
+# raised where the router joins two routes, which is read from its source and
+# not traced in these runs.
 log_step "electrical repair"
 set before [cell_states]
 set_route_adjustments
@@ -91,7 +97,7 @@ proc design_is_routed {args} {
 }
 
 log_step "setup repair"
-repair_timing -setup -skip_last_gasp -max_iterations $setup_moves
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -max_iterations $setup_moves
 
 log_step "hold repair"
 repair_timing -hold -hold_margin $hold_margin
