@@ -153,12 +153,16 @@ global_route -end_incremental {*}$congestion_args \
 
 # The router can stop with DRT-1231 on a pin next to the patch whose net was
 # not touched. That net loses its wires as well and the route starts again.
+# It gets the routing stage's 21 passes and ends early once no violation is
+# left: whether it keeps the untouched wires or routes the block again from
+# the guides (as a second route of run R11's database seemed to) was not yet
+# seen on a routed run, and four passes would not end a route from guides.
 log_step "detailed route"
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
 for {set attempt 1} {1} {incr attempt} {
   set failed [catch {
     tee -variable route_messages [list detailed_route \
-      -droute_end_iter 3 \
+      -droute_end_iter 20 \
       -output_drc      [stage_report 5_3_eco_drc.rpt] \
       -verbose         1]
   } route_error]
