@@ -278,13 +278,19 @@ L11  The one_bank_merges run passes its own checks and gives 523.3 M/s of
      models). Open as a goal of the sign-off (``signoff/pending``,
      mrt:goals:bench_one_bank_merges_mfps).
 N1   Run R8 on global routes after repair: the table's map into pipeline 2
-     misses by 38.7 ps, the worst path by 41.1 ps. Open until a routed
-     sign-off; N2, N4, N5 and N6 wait for the same run.
-N9   Run R8: 105,785 placed, 111,892 after the repair on global routes. Open.
+     misses by 38.7 ps, the worst path by 41.1 ps. Run R11: -134.3 ps on
+     global routes after repair, and -291.2 ps on the extracted parasitics
+     of its pass-5 detailed route, on the paths between the pipelines and the
+     overflow table across the band. Open until a routed sign-off; N2, N4, N5
+     and N6 wait for the same run.
+N9   Run R8: 105,785 placed, 111,892 after the repair on global routes; run
+     R11: 111,869. Open.
 N10  Run R8: of the 1,532 tracks of overflow left after the repair, nets of the
      ack merge and the dispatch make up most of the gcell entries. Run G1:
      with the layer adjustments of commit 419fc34 and 20 passes, global
      routing of run R8's repaired database leaves no overflow. Detailed
-     routing of it (run R9) left no marker in the north after pass 5.
+     routing of it (run R9) left no marker in the north after pass 5; run
+     R11's of the padded placement left 11 there after pass 5, all at one
+     spot (x 58.8, y 199.8 um).
 ==== =========================================================================
 

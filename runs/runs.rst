@@ -82,6 +82,13 @@ F4    7f16cc0, R8 floorplan,    placement,  -143.4    -22.2       .        0 (Q1
 R10   895a3b5, make signoff     clock tree  -0.7      -0.0007     +9.5 at  .        .         55.2% at      route_r10.rst
       from a clean clone; later (recorded)                        FF                          the tree
       stages not recorded
+R11   R10's tree; 19dabb4 to    global      -134.3    -38.7       -59.4 at 0        .         111,869       route_r11.rst
+      b278223, 12 threads for   route                             FF                          cells
+      the detailed route        detailed    -291.2    -166.4      -46.7 at 0        1,737     .
+                                route, pass (extrac-  (extrac-    FF                after
+                                5           ted)      ted)                          pass 5;
+                                                                                    249 after
+                                                                                    pass 11
 ===== ========================= =========== ========= =========== ======== ======== ========= ============= =================
 
 The function runs are recorded in ``function_b1.rst`` (bench, mutants and
