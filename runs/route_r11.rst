@@ -143,19 +143,26 @@ assignment again and began a first pass as from the guides; it was stopped at
 The stage of commit b278223 routed the same global routes again on 12
 threads. Passes 0 to 5 repeated the first route's counts exactly (the router
 is deterministic at a fixed thread count), and the later passes went on as in
-the following table. This record was written while pass 12 ran; the end of
+the following table. This record was written while pass 16 ran; the end of
 the route is not in it.
 
-===== ========== ======== ===== ========== ========
-Pass  Violations Time     Pass  Violations Time
-===== ========== ======== ===== ========== ========
-0     76,145     17 min   6     1,133      2 min
-1     28,883     24 min   7     891        2 min
-2     28,961     21 min   8     744        3 min
-3     4,831      14 min   9     593        4 min
+===== ========== ======== ===== ========== ======== ===== ========== ========
+Pass  Violations Time     Pass  Violations Time     Pass  Violations Time
+===== ========== ======== ===== ========== ======== ===== ========== ========
+0     76,145     17 min   6     1,133      2 min    12    234        7 min
+1     28,883     24 min   7     891        2 min    13    197        13 min
+2     28,961     21 min   8     744        3 min    14    191        10 min
+3     4,831      14 min   9     593        4 min    15    168        16 min
 4     2,354      5 min    10    317        4 min
 5     1,737      3 min    11    249        7 min
-===== ========== ======== ===== ========== ========
+===== ========== ======== ===== ========== ======== ===== ========== ========
+
+From pass 12 the count falls by a few percent a pass and each pass takes
+longer, so the route will likely end after pass 20 with over a hundred
+violations, short of clean. After pass 15, 145 of the 168 markers lie in
+one spot, x 120 to 130 um and y 120 to 160 um, the band's east edge in
+update pipeline 2; 72 are end-of-line keep-out, 42 metal spacing and 25
+shorts, on M2 (71), M3 (52) and M4 (30) most.
 
 After pass 11 the 249 markers are shorts 51, end-of-line keep-out 110,
 end-of-line spacing 26, metal spacing 47 and cut spacing 15, on M2 (89), M3

@@ -87,8 +87,8 @@ R11   R10's tree; 19dabb4 to    global      -134.3    -38.7       -59.4 at 0    
       the detailed route        detailed    -291.2    -166.4      -46.7 at 0        1,737     .
                                 route, pass (extrac-  (extrac-    FF                after
                                 5           ted)      ted)                          pass 5;
-                                                                                    249 after
-                                                                                    pass 11
+                                                                                    168 after
+                                                                                    pass 15
 ===== ========================= =========== ========= =========== ======== ======== ========= ============= =================
 
 The function runs are recorded in ``function_b1.rst`` (bench, mutants and
