@@ -143,8 +143,8 @@ assignment again and began a first pass as from the guides; it was stopped at
 The stage of commit b278223 routed the same global routes again on 12
 threads. Passes 0 to 5 repeated the first route's counts exactly (the router
 is deterministic at a fixed thread count), and the later passes went on as in
-the following table. This record was written while pass 16 ran; the end of
-the route is not in it.
+the following table. The stage ended after pass 20, its cap, in 14,605 s (4
+hours 3 minutes), with 107 violations and a peak of 47.0 GB.
 
 ===== ========== ======== ===== ========== ======== ===== ========== ========
 Pass  Violations Time     Pass  Violations Time     Pass  Violations Time
@@ -153,28 +153,53 @@ Pass  Violations Time     Pass  Violations Time     Pass  Violations Time
 1     28,883     24 min   7     891        2 min    13    197        13 min
 2     28,961     21 min   8     744        3 min    14    191        10 min
 3     4,831      14 min   9     593        4 min    15    168        16 min
-4     2,354      5 min    10    317        4 min
-5     1,737      3 min    11    249        7 min
+4     2,354      5 min    10    317        4 min    16    159        25 min
+5     1,737      3 min    11    249        7 min    17    159        8 min
+.     .          .        .     .          .        18    112        20 min
+.     .          .        .     .          .        19    108        19 min
+.     .          .        .     .          .        20    107        18 min
 ===== ========== ======== ===== ========== ======== ===== ========== ========
 
 From pass 12 the count falls by a few percent a pass and each pass takes
-longer, so the route will likely end after pass 20 with over a hundred
-violations, short of clean. After pass 15, 145 of the 168 markers lie in
+longer; the route ended at the cap, not converged, short of clean. After pass 15, 145 of the 168 markers lie in
 one spot, x 120 to 130 um and y 120 to 160 um, the band's east edge in
 update pipeline 2; 72 are end-of-line keep-out, 42 metal spacing and 25
-shorts, on M2 (71), M3 (52) and M4 (30) most.
+shorts, on M2 (71), M3 (52) and M4 (30) most. After pass 20, 91 of the 107
+stand in the same spot; 48 are end-of-line keep-out, 25 metal spacing and 15
+shorts, on M2 (48), M3 (29) and M4 (16) most.
 
 After pass 11 the 249 markers are shorts 51, end-of-line keep-out 110,
 end-of-line spacing 26, metal spacing 47 and cut spacing 15, on M2 (89), M3
 (89) and M4 (44) most. The router's memory stood at 35.8 GB, its peak at
 47.0 GB in pass 1.
 
-4. Next
+4. ECO on the 21-pass route
+===========================
+
+The ECO stage of commit ebd5290 ran on the 21-pass database on 12 threads.
+On its extracted parasitics setup read -292.9 ps at SS (TNS -166.2 ns), hold
+-46.6 ps at FF, and 8,752 pins missed the slew limit, 30 the capacitance
+limit. Its setup repair, which now keeps every buffer, ran through without
+``GRT-0703``: 561 buffers and 1,026 resized cells (961 of them to a faster
+Vt) brought setup to -40.3 ps on its own estimates, with 6 endpoints left
+(``RSZ-0062``); the hold repair's 280 buffers brought hold to +10.0 ps. The
+ECO added 1,014 cells, changed 2,044 and routed 4,379 nets again. Its
+detailed route then ran out of memory: the stage holds the timing data with
+the extracted parasitics (12.8 GB before the route), and the router had
+grown to 46.6 GB at 20% of its first pass with 21 GB of swap in use. It was
+stopped there, so no ECO database, finish, GDS or sign-off came of run R11,
+and the slack after the ECO's route is not known. Whether the ECO's route
+keeps the untouched wires was not seen either: it ran pin access again on
+3,348 pins and showed no violation at 10% and 20% of its first pass.
+
+5. Next
 =======
 
-- The ECO stage of commit ebd5290 keeps every buffer in its setup repair and
-  gives its detailed route 21 passes; it runs on this route's database when
-  the route ends.
+- The ECO stage's detailed route needs a process of its own without the
+  timing data, so that it fits the 47 GB machine.
+- The last violations stand in the 12 um strip between the band's east edge
+  and the east macro column, whose pins face west, in update pipeline 2: a
+  lower density there only, or a wider channel to the macros.
 - Setup on routed parasitics (-291.2 ps after pass 5) is the largest miss:
   the pipelines' paths to and from the overflow table cross the band, and
   the repair at global routing leaves long nets unbuffered. The repair needs

@@ -87,8 +87,13 @@ R11   R10's tree; 19dabb4 to    global      -134.3    -38.7       -59.4 at 0    
       the detailed route        detailed    -291.2    -166.4      -46.7 at 0        1,737     .
                                 route, pass (extrac-  (extrac-    FF                after
                                 5           ted)      ted)                          pass 5;
-                                                                                    168 after
-                                                                                    pass 15
+                                                                                    107 after
+                                                                                    pass 20
+                                ECO         -292.9    -166.2      -46.6 at .        107       .
+                                (ebd5290),  before    before      FF
+                                out of      repair    repair      before
+                                memory in                         repair
+                                its route
 ===== ========================= =========== ========= =========== ======== ======== ========= ============= =================
 
 The function runs are recorded in ``function_b1.rst`` (bench, mutants and
