@@ -87,7 +87,14 @@ def rewrite_net(tokens):
                 explicit = explicit[-1:]
                 continue
 
-            if token in ("RECT", "VIRTUAL", "MASK"):
+            # A patch of the router (RECT) keeps its place at the point before it.
+            if token == "RECT":
+                end = tokens.index(")", position)
+                output.extend(tokens[position:end + 1])
+                position = end + 1
+                continue
+
+            if token in ("VIRTUAL", "MASK"):
                 raise SystemExit(f"error: {token} in a routed net is not handled")
 
             # via: the wire goes on from the via's place on its other layer
