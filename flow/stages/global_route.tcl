@@ -29,6 +29,32 @@ read_modes $mode_sdc
 set_parasitics
 set_cell_limits
 
+# ---------------------------------------------------------------- wire estimates
+# At the slow corner the wires are estimated at 1.25 times the platform's
+# capacitance, so that the repair sees the slack that extraction will. On run
+# R11's global routes the platform's values read the 305 worst endpoints of
+# the extracted detailed route 93 ps better than extraction (median) and
+# setup at -134.3 ps against -292.9 ps. Scaled by 1.2, 1.25 and 1.3 the
+# median was 18.7 ps better, 2.7 ps better and 12.8 ps worse, and setup -245.9,
+# -274.0 and -302.2 ps. Hold at the fast corner keeps the platform's values,
+# which read it 12.8 ps worse than extraction already (-59.4 ps, -46.6 ps).
+set capacitance_scale 1.25
+set tech        [ord::get_db_tech]
+set res_convert [expr {[sta::resistance_sta_ui 1.0] / [sta::distance_sta_ui 1.0]}]
+set cap_convert [expr {[sta::capacitance_sta_ui 1.0] / [sta::distance_sta_ui 1.0]}]
+foreach scene {func_slow shift_slow} {
+  set corner [sta::find_scene $scene]
+  for {set level 2} {$level <= 7} {incr level} {
+    set layer [$tech findRoutingLayer $level]
+    set_layer_rc -corner $scene -layer [$layer getName] \
+      -resistance  [expr {[est::layer_resistance $layer $corner] * $res_convert}] \
+      -capacitance [expr {[est::layer_capacitance $layer $corner] * $cap_convert * $capacitance_scale}]
+  }
+  set_wire_rc -corner $scene -signal \
+    -resistance  [expr {[est::wire_signal_resistance $corner] * $res_convert}] \
+    -capacitance [expr {[est::wire_signal_capacitance $corner] * $cap_convert * $capacitance_scale}]
+}
+
 # ---------------------------------------------------------------- layers
 # Clock nets stay on M4 and above, where the tree was estimated. Each layer
 # keeps the share of setup.tcl.
