@@ -127,8 +127,16 @@ $(MRT_BUILD)/5_2_route.odb: $(MRT_STAMPS)/detail_route.sum
 $(MRT_STAMPS)/eco.sum: mrt_force $(MRT_BUILD)/5_2_route.odb
 	$(call mrt_stamp,$(MRT_BUILD)/5_2_route.odb $(MRT_SDC) $(MRT_SHIFT_SDC) flow/stages/eco.tcl $(MRT_SETUP) $(MRT_FLOW_LIB) $(MRT_PLATFORM).done,$(MRT_OVERRIDES))
 
-$(MRT_BUILD)/5_3_eco.odb: $(MRT_STAMPS)/eco.sum
+$(MRT_BUILD)/5_3_eco_repair.odb: $(MRT_STAMPS)/eco.sum
 	$(call mrt_run,5_3_eco,$(OPENROAD) -no_init -no_splash -exit flow/stages/eco.tcl)
+
+# The ECO's detailed route runs in a process of its own, without the timing
+# data, so that it fits the machine's memory.
+$(MRT_STAMPS)/eco_route.sum: mrt_force $(MRT_BUILD)/5_3_eco_repair.odb
+	$(call mrt_stamp,$(MRT_BUILD)/5_3_eco_repair.odb flow/stages/eco_route.tcl $(MRT_SETUP) $(MRT_FLOW_LIB) $(MRT_PLATFORM).done,$(MRT_OVERRIDES))
+
+$(MRT_BUILD)/5_3_eco.odb: $(MRT_STAMPS)/eco_route.sum
+	$(call mrt_run,5_3_eco_route,$(OPENROAD) -no_init -no_splash -exit flow/stages/eco_route.tcl)
 
 # ---------------------------------------------------------------- final database, GDS and views
 $(MRT_STAMPS)/finish.sum: mrt_force $(MRT_BUILD)/5_3_eco.odb
@@ -166,7 +174,8 @@ $(MRT_BUILD)/6_final.png: $(MRT_BUILD)/6_final.gds scripts/gds_picture.py
 
 # Detailed routing of the flat block takes hours.
 $(MRT_BUILD)/5_2_route.odb: MRT_TIMEOUT = 18000
-$(MRT_BUILD)/5_3_eco.odb:   MRT_TIMEOUT = 10800
+$(MRT_BUILD)/5_3_eco_repair.odb: MRT_TIMEOUT = 3600
+$(MRT_BUILD)/5_3_eco.odb:   MRT_TIMEOUT = 18000
 
 # Global routing of the placed block, without the tree, to judge a floorplan.
 .PHONY: route_estimate

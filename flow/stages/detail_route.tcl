@@ -24,16 +24,13 @@ if {![grt::have_routes]} {
   error "5_1_grt.odb holds no global routes"
 }
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
-# Passes are capped at 21 (iterations 0 to 20), so that a route that does not
-# converge still ends with its database and violation report. Given run
-# R11's routed database, the router ran track assignment and a first pass as
-# if from the guides alone (stopped at 20% of the pass, at 40 GB), so the
-# stage does not hand its open violations to a later route. On 12 threads run
-# R11 took 88 minutes to the end of pass 5 (76,145 violations after pass 0,
-# 1,737 after pass 5, which took 3 minutes); run R9, without the padding and
-# with the clock rule below the gates, had taken 3 hours 16.
+# This route gives the ECO its parasitics, and the ECO routes the block again
+# from the guides, so six passes (iterations 0 to 5) are enough. Run R11's
+# route stood at 1,737 violations after pass 5 (88 minutes on 12 threads) and
+# at 107 after pass 20 (4 hours 3 minutes), and setup read -291.2 and -292.9
+# ps on the extracted parasitics of the two.
 detailed_route \
-  -droute_end_iter         20 \
+  -droute_end_iter         5 \
   -output_drc              [stage_report 5_2_route_drc.rpt] \
   -drc_report_iter_step    5 \
   -verbose                 1

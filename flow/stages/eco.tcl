@@ -2,6 +2,11 @@
 # eco.tcl : timing and electrical repair on the routed database
 # ============================================================================
 
+# The ECO stage runs in two processes: this one repairs on the extracted
+# parasitics, legalizes and global-routes the changed nets, and eco_route.tcl
+# routes the block again in detail. The final stage extracts the result and
+# reports it.
+
 source [file join [file dirname [info script]] .. mrt setup.tcl]
 source [file join $design_root flow lib libraries.tcl]
 source [file join $design_root flow lib util.tcl]
@@ -14,7 +19,6 @@ set mode_sdc [dict create \
   shift [list [file join $design_root constraints mrt_shift.sdc]]]
 set hold_margin      10
 set congestion_args  {-congestion_iterations 2 -allow_congestion}
-set route_attempts   3
 
 # The ECO mends a routed block that is near closure. Setup repair stops after
 # this many moves, so that a block far from it (run R6 missed by 650 ps at
@@ -151,50 +155,20 @@ destroy_wires [dict values $touched]
 global_route -end_incremental {*}$congestion_args \
   -congestion_report_file [stage_report 5_3_eco_congestion.rpt]
 
-# The router can stop with DRT-1231 on a pin next to the patch whose net was
-# not touched. That net loses its wires as well and the route starts again.
-# It gets the routing stage's 21 passes and ends early once no violation is
-# left: whether it keeps the untouched wires or routes the block again from
-# the guides (as a second route of run R11's database seemed to) was not yet
-# seen on a routed run, and four passes would not end a route from guides.
-log_step "detailed route"
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
-for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {
-    tee -variable route_messages [list detailed_route \
-      -droute_end_iter 20 \
-      -output_drc      [stage_report 5_3_eco_drc.rpt] \
-      -verbose         1]
-  } route_error]
-  if {!$failed} {
-    break
+# Every net is routed again in detail from its global route, in a process of
+# its own (eco_route.tcl). A detailed route that keeps the wires of a routed
+# database grew in memory as fast as it went through its first pass: run R11's
+# reached 46 GB at 20% of it on 12 threads, 24 GB at 10% on 6 threads, and
+# 23 GB short of 10% with glibc held to two malloc arenas. From the guides
+# alone the router needs what the routing stage needs (47 GB at its peak).
+log_step "write"
+set routed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr routed
   }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_messages]
-  if {[llength $pins] == 0 || $attempt >= $route_attempts} {
-    error "ECO detailed route, attempt $attempt: $route_error"
-  }
-  set stranded {}
-  foreach {line pin} $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend stranded [$iterm getNet]
-    }
-  }
-  puts "ECO detailed route, attempt $attempt: DRT-1231 on [llength $stranded] nets, routed again"
-  destroy_wires $stranded
 }
-if {![design_is_routed]} {
-  error "the ECO left unrouted nets"
-}
-global_connect
-check_supplies
-
-# ---------------------------------------------------------------- reports
-# The database is written ahead of the extraction, which drops the router's
-# patches.
-log_step "reports"
-write_db [file join $build_dir 5_3_eco.odb]
-extract_routed 5_3_eco
-write_scene_slacks 5_3_eco
-write_timing_reports 5_3_eco
-design_area_report 5_3_eco
+puts "ECO: wires of $routed nets removed, their global routes kept"
+write_db [file join $build_dir 5_3_eco_repair.odb]
+design_area_report 5_3_eco_repair

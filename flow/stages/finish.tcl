@@ -12,10 +12,12 @@ file mkdir $report_dir
 log_step "design"
 suppress_message STA 1212
 read_technology
-read_libraries $corner_names
+read_scene_libraries $corner_names
 read_db [file join $build_dir 5_3_eco.odb]
 set ::clock_tree_built 1
-read_constraints $sdc_files
+read_modes [dict create \
+  func  $sdc_files \
+  shift [list [file join $design_root constraints mrt_shift.sdc]]]
 set_parasitics
 
 # ---------------------------------------------------------------- fill
@@ -49,12 +51,13 @@ log_step "extraction"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 write_spef [file join $build_dir 6_final.spef]
-foreach corner $corner_names {
-  read_spef -corner $corner [file join $build_dir 6_final.spef]
+foreach scene [get_scenes *] {
+  read_spef -corner $scene [file join $build_dir 6_final.spef]
 }
 
 # ---------------------------------------------------------------- reports
 log_step "reports"
 report_clock_skew -digits 1
+write_scene_slacks 6_final
 write_timing_reports 6_final
 design_area_report 6_final
