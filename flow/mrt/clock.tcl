@@ -44,14 +44,16 @@ foreach iterm [$root_net getITerms] {
 puts "clk drives [llength $free_flops] ungated flops, [llength $gate_pins] clock gates"
 
 # ---------------------------------------------------------------- tree
-# Clusters of 50 flops under BUFx12 leaves give the H-tree four levels
-# instead of five.
+# Leaf clusters of at most 30 flops within 40 um. With 50 flops within 60 um
+# the overflow table's leaves, stretched along the band, spanned up to 98.6
+# um and routed to 287 ps of clock slew at TT (run R11); at 30 and 40 the
+# widest leaf of clk_regs spans 68.9 um at the same depth (run C4).
 clock_tree_synthesis \
   -root_buf                     BUFx12_ASAP7_75t_SL \
   -buf_list                     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -sink_clustering_enable \
-  -sink_clustering_size         50 \
-  -sink_clustering_max_diameter 60 \
+  -sink_clustering_size         30 \
+  -sink_clustering_max_diameter 40 \
   -sink_clustering_buffer       BUFx12_ASAP7_75t_SL
 repair_clock_nets
 estimate_parasitics -placement
