@@ -66,11 +66,14 @@ min    = 531.0
 # ---------------------------------------------------------------- crossings
 # The APB bridge is the only crossing (specification section 8.1). Levels
 # pass two flops, and the words beside them are held while their level is
-# high and taken only after the synchronized level rises.
+# high and taken only after the synchronized level rises. Synthesis merges
+# regs.core_ready_reg into sprayer.feedback_stage.in_ready_reg, which holds the
+# same value (init_done one cycle late, since the feedback stage's output is
+# never stalled), so core_ready leaves the core from that flop (run R11).
 [[crossing]]
 scheme = "synchroniser"
-from   = ["apb_bridge.request_reg", "regs.acknowledge_reg", "regs.core_ready_reg"]
-reason = "request, acknowledge and core_ready levels, two flops in the receiving domain"
+from   = ["apb_bridge.request_reg", "regs.acknowledge_reg", "sprayer.feedback_stage.in_ready_reg"]
+reason = "request, acknowledge and core_ready levels, two flops in the receiving domain; core_ready is the merged feedback-stage flop"
 
 [[crossing]]
 scheme = "reset"
