@@ -257,34 +257,37 @@ R7   The four-state reset simulation passed on run R6's final netlist, with no
      unknown control output in its seven phases.
 C5   As for R7.
 A4   As for R7. The simulation holds each reset for at least 100 ns.
-R8   Shift-mode setup is met in run R6; shift-mode hold misses by 234.7 ps at
-     SS on the scan_en paths to the SE pins, with the rest of the routed
-     timing (``signoff/pending``, mrt:slack). The hold miss came from the
-     pclk delay of scan_en checked at clk registers (commit 5cee29c). The
-     bound across the clocks of commit adc413c (941 ps) counted the 4 ns input
-     delay and failed by 6,203.5 ps on run G1's global routes; commit 2c24a34
-     bounds it by the 10 ns shift period, +627.0 ps at SS on the same routes
-     (``runs/route_g1.rst``). Open until a routed sign-off.
+R8   Shift-mode setup is met in run R6; shift-mode hold missed by 234.7 ps
+     at SS on the scan_en paths to the SE pins (commit 5cee29c moved the
+     bound, commit 2c24a34 bounds it by the 10 ns shift period,
+     ``runs/route_g1.rst``). At the sign-off of run R11's ECO, setup and hold
+     of the shift mode are met at every corner.
 R10  Run R6 placed 114,530 instances against the plan's 50,000 or so, run R7
      100,221 after the changes of run F2 (specification, section 9.1).
-R12  The sign-off read a port register skew of 80.9 ps at SS against 47.05 ps,
-     and the project's clock script 84.7 ps from the mean against the plan's
-     30 ps, both on run R6's routed parasitics. Open (mrt:clocks, clock_tree).
-R14  Run R6: 136.96 mW from the workload run (an estimate on the abstract SRAM
-     models) and a static drop of 1.47% of VDD; the sign-off's power and IR
-     checks passed their items.
+R12  The sign-off read a port register skew of 80.9 ps at SS against 47.05 ps
+     on run R6's routed parasitics, and 53.9 ps (9 of 402 registers, the ack
+     merge's outputs) after run R11's ECO; the project's clock script read
+     58.0 ps from the mean against the plan's 30 ps. Open (mrt:clocks,
+     clock_tree).
+R14  Run R11 after its ECO: 136.5 mW from the workload run and a static drop
+     of 1.90% on VDD and 2.56% on VSS, estimates on the abstract SRAM
+     models; the sign-off's power and IR checks passed their items (run R6:
+     136.96 mW, 1.47%).
 L11  The one_bank_merges run passes its own checks and gives 523.3 M/s of
      arrivals against 531.0 (commit fec8e7c, an estimate on the abstract SRAM
      models). Open as a goal of the sign-off (``signoff/pending``,
      mrt:goals:bench_one_bank_merges_mfps).
 N1   Run R8 on global routes after repair: the table's map into pipeline 2
      misses by 38.7 ps, the worst path by 41.1 ps. Run R11: -134.3 ps on
-     global routes after repair, and -291.2 ps on the extracted parasitics
-     of its pass-5 detailed route, on the paths between the pipelines and the
-     overflow table across the band. Open until a routed sign-off; N2, N4, N5
-     and N6 wait for the same run.
+     global routes after repair, -292.9 ps at the sign-off of its 21-pass
+     route, and -212.5 ps (total -42.7 ns) after its ECO, on the paths
+     between the pipelines and the overflow table across the band; after the
+     ECO the worst path leaves pipeline 2's bank register, crosses to the
+     table and back on two nets of 111 and 169 ps of wire. Open: the plan
+     must shorten these paths. N2, N4, N5 and N6 wait for a routed sign-off
+     that meets it.
 N9   Run R8: 105,785 placed, 111,892 after the repair on global routes; run
-     R11: 111,869. Open.
+     R11: 111,869, and 112,883 after its ECO. Open.
 N10  Run R8: of the 1,532 tracks of overflow left after the repair, nets of the
      ack merge and the dispatch make up most of the gcell entries. Run G1:
      with the layer adjustments of commit 419fc34 and 20 passes, global

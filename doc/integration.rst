@@ -114,10 +114,12 @@ as pins. The NIC grid must connect to each strap.
 The drops of the NIC grid and of the block add, and their sum must stay within
 3% per rail. The block takes at most 2% for its own grid, from its M9 pins to
 the cells, and the NIC grid must hold the block's M9 straps within 1% of the
-supply (specification, section 11). The earlier grid of run R6 dropped 1.47%
-at 136.96 mW (an estimate on the abstract SRAM models). The present grid, with
-M6 and M7 straps over the macros only, has not yet been through a sign-off IR
-check.
+supply (specification, section 11). The present grid, with M6 and M7 straps
+over the macros only, dropped 1.90% on VDD and 2.56% on VSS at 136.5 mW in
+the sign-off of run R11's ECO (estimates on the abstract SRAM models, with
+ideal supplies on the M9 pins). VSS is over the block's 2% share, so until the
+grid is strengthened the NIC grid must hold the block's VSS straps within
+0.44%.
 
 7. Scan
 =======

@@ -832,7 +832,10 @@ and 1.7 mW per 256x32, 37.6 mW for all 24. Sign-off adds these estimates to the
 macros' Liberty clock energy, 1.345 pJ on each clock edge, which at the full
 rate is 2.86 mW a macro and 68.6 mW for all 24. The workload run of run R6 gave
 136.96 mW for the whole block (an estimate on the abstract SRAM models), and the
-earlier grid dropped 1.47% of VDD.
+earlier grid dropped 1.47% of VDD. In the sign-off of run R11's ECO the
+present grid dropped 1.90% on VDD and 2.56% on VSS at 136.5 mW (estimates on
+the same models). VSS is within the 3% limit but over the 2% that the
+integration notes leave the block's own grid.
 
 OpenROAD's grid analyzer compared the two grids on the same placed block (run
 F2, SS at 0.63 V, an input activity of 0.2 and the macros' Liberty power, with

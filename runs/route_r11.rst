@@ -192,18 +192,183 @@ and the slack after the ECO's route is not known. Whether the ECO's route
 keeps the untouched wires was not seen either: it ran pin access again on
 3,348 pins and showed no violation at 10% and 20% of its first pass.
 
-5. Next
+5. The ECO's route in a process of its own
+==========================================
+
+The ECO stage of commit ebd5290 was run again on the same database, split
+into a repair process and a route process that reads the technology and the
+repaired database alone, with the route keeping the wires of the nets that
+the repair had not touched (12 threads). The repair gave the same result as before (1,014 cells added,
+4,379 nets to route again) in 755 s. The route kept the wires of the other
+nets, and its first pass still grew as fast as it went: 26.9 GB at 10% and
+46.2 GB at 20% of the pass, against 15.0 and 26.0 GB at the same points of
+the routing stage's first pass from the guides. It was stopped with 16 GB
+of swap in use. On 6 threads the same route stood at 24.3 GB at 10% of the
+pass, and with glibc held to two malloc arenas (``MALLOC_ARENA_MAX=2``) at
+23.3 GB short of 10%, so neither the thread count nor heap fragmentation
+accounts for it. A route that keeps a routed database's wires does not fit
+the machine.
+
+Commit b53d5ec therefore routes the whole block again after the ECO: the
+repair process removes every wire and keeps the global routes, and the
+route process routes from them as the routing stage does. The routing stage
+itself now stops after pass 5, since its database only gives the ECO its
+parasitics: setup on the extracted parasitics of the pass-5 and the 21-pass
+route differed by 1.7 ps (sections 2 and 4).
+
+6. Final, GDS and sign-off of the 21-pass route
+===============================================
+
+The 21-pass route, without the ECO, went through the final stage of commit
+b53d5ec (fill, DEF, netlist, extraction; 341 s), the GDS (35 s, after commit
+4ffff65 let the DEF rewrite pass the router's 250,465 patch rectangles), the
+views, and ``signoff run signoff/mrt.toml -j 12`` with the configuration of
+commit ebd5290. The sign-off's routing
+check, which reads the router's markers tile by tile, had not ended after 38
+minutes and was stopped to give the ECO's route the memory, so the run has no
+verdict line. Every other check ended, as in the following table.
+
+================ ========================================== ==========================
+Check            Run R11, 21-pass route, no ECO              Run R6
+================ ========================================== ==========================
+drc              No judged marker on 94 of 468 windows;     45,529 markers
+                 71,625 in 15 rules that stock blocks break
+                 too; fails only on its pending row
+lvs              11 shorts                                  2,159 shorts
+slack, setup SS  -292.9 ps, 2,716 of 26,642 endpoints,      -650.3 ps, 5,598
+                 TNS -166.2 ns                               endpoints
+slack, setup TT  -52.4 ps, 11 endpoints                     -269.6 ps
+slack, hold      -46.6 ps at FF, -13.2 ps at TT, met at SS  -115.7 ps func FF,
+                 (func and shift alike, 9 endpoints at FF)  -234.7 ps shift SS
+electrical       slew 8,724 pins at SS, 2,063 at TT, 1,140  16,422 slew pins at SS,
+                 at FF (worst 969.9 ps); capacitance 28 to  20 to 22 capacitance
+                 30 pins (worst 59.1 fF against 46.08)
+clocks           port register skew 54.8 ps (limit 47.05),  80.9 ps, 177 registers;
+                 9 of 402 registers; clock slew at TT       163.6 ps at 765 pins
+                 287.0 ps (limit 60) at 431 of 12,508 pins
+crossings        fails: core_ready leaves a merged flop     passed
+power, ir        pass; 136 mW, IR 1.90% VDD, 2.56% VSS      136.96 mW, 1.47%
+                 (estimates on the SRAM models)
+================ ========================================== ==========================
+
+.. image:: route_r11.png
+   :width: 400
+
+The GDS of the 21-pass route with every layer, drawn by
+``scripts/gds_picture.py`` (the script of ``make gds_picture``) 500 pixels
+wide.
+
+Equivalence, the bench on both netlists, coverage, mutants, gate-level
+simulation, grid, macros, placement, parasitics, corners, constraints,
+exceptions and SDC pass. Lock is not applicable in the clone, which has no
+locked limits beside it.
+
+The crossings check found the APB bridge's ``core_ready`` synchronizer fed
+from ``sprayer.feedback_stage.in_ready_reg``: synthesis merged
+``regs.core_ready_reg`` into it, since both take ``init_done`` one cycle late
+once the feedback stage's output is never stalled (the shared feedback
+adjuster of commit 120cd06). The configuration now names the merged flop
+in the crossing, with that reason. The worst clock slew and the hold misses
+lie on the overflow table's flops, and the tree's leaf nets span up to 98.6
+um (section 1). The port-register skew is that of the ack merge's output
+registers.
+
+7. ECO routed from the guides
+=============================
+
+The ECO's repaired database of section 5 had its wires removed, as the
+repair process of commit b53d5ec does, and the route process of that
+commit routed it from the guides on 12 threads, in a clean clone of commit
+b53d5ec with the build of this run. For time, the route was capped at pass 5
+(``-droute_end_iter 5``; the stage has 21 passes). Final, GDS and views
+followed with that commit's scripts, and the sign-off with the configuration
+of commit 288d218.
+
+===== ========== ======== ===========
+Pass  Violations Time     Memory
+===== ========== ======== ===========
+0     81,735     18 min   40.1 GB
+1     31,668     25 min   41.5 GB
+2     31,069     21 min   41.1 GB
+3     5,452      14 min   39.0 GB
+4     3,061      6 min    37.3 GB
+5     2,284      4 min    37.0 GB
+===== ========== ======== ===========
+
+The route took 5,285 s with a peak of 46.6 GB, and its counts run a little
+above those of the routing stage's passes on the unrepaired cells (76,145 and
+1,737 after passes 0 and 5). The markers stand where the routing stage's did.
+
+.. image:: route_r11_eco_markers.png
+   :width: 400
+
+The 2,284 markers after pass 5 of the ECO's route over the final database
+(``route_markers.py`` and ``scripts/layout_picture.py``).
+
+The following lines are the final stage's scenes on the extracted
+parasitics, with 112,883 cells at 56.3%.
+
+.. code-block:: text
+
+   func_slow     setup   -212.5 ps, total   -42719.4 ps  hold     21.8 ps, total        0.0 ps
+   func_fast     setup    102.0 ps, total        0.0 ps  hold      2.5 ps, total        0.0 ps
+   shift_slow    setup    645.6 ps, total        0.0 ps  hold     21.8 ps, total        0.0 ps
+   shift_fast    setup    799.8 ps, total        0.0 ps  hold      2.5 ps, total        0.0 ps
+   max slew 6994 pins, max capacitance 13 pins
+
+Against the 21-pass route without the ECO, setup improved by 80.4 ps and its
+total from -166.2 to -42.7 ns, hold is met in both modes at both corners,
+and 1,758 fewer pins miss the slew limit. The repair's own estimate had been
+-40.3 ps: the new route of the whole block moves the long nets again. The
+worst path now runs from ``update[2].pipeline.u_bank[2]_reg`` through the
+overflow table's lookup back to ``update[2].pipeline.w_map_high[63]_reg``,
+with two long nets (fanout 12 and 38, 111 and 169 ps of wire, 335 and 509
+ps of slew) in 1,024 ps from the flop's output: the path across the band of
+design review N1.
+
+The sign-off ran on the ECO's database with every check but the bench,
+coverage and mutants (the RTL and bench are those that passed in section 6)
+and the routing check (``--only``; 3,168 s). Its verdict line reads
+``SIGNOFF FAIL``, from the goals, which take their figures from the bench
+that was left out; the checks are in the following table.
+
+================ ==============================================================
+Check            Run R11 after the ECO (route capped at pass 5)
+================ ==============================================================
+equiv, rtl,      pass: the ECO's netlist equals the synthesized one and the
+gatesim          RTL, and the bench passes on it
+crossings        pass, 9 of 9, with the merged core_ready flop named (commit
+                 288d218)
+drc              79 markers in 6 judged rules on 94 of 468 windows (M4.S.2 42,
+                 M5.S.2 16, V4.S.1-2-3 13), at the router's open violations
+lvs              111 shorts, VDD and VSS among them
+slack            setup SS -212.5 ps, 935 of 26,642 endpoints, -42.7 ns; the
+                 other 41 items pass: setup at TT and FF, and hold in both
+                 modes at every corner
+electrical       slew 6,941 pins at SS, 1,679 at TT, 1,057 at FF (worst 875.5
+                 ps, a scan input); capacitance 12 to 13 pins (worst 55.9 fF)
+clocks           port register skew 53.9 ps (limit 47.05), 9 of 402; clock
+                 slew at TT 290.4 ps (limit 60) at 443 of 12,508 pins
+power, ir        pass: 136.5 mW at TT on the workload, IR 2.56% (estimates
+                 on the SRAM models)
+================ ==============================================================
+
+Design, size, structure, grid, placement, macros, parasitics, corners,
+constrained, exceptions and SDC pass as well.
+
+8. Next
 =======
 
-- The ECO stage's detailed route needs a process of its own without the
-  timing data, so that it fits the 47 GB machine.
-- The last violations stand in the 12 um strip between the band's east edge
-  and the east macro column, whose pins face west, in update pipeline 2: a
-  lower density there only, or a wider channel to the macros.
-- Setup on routed parasitics (-291.2 ps after pass 5) is the largest miss:
-  the pipelines' paths to and from the overflow table cross the band, and
-  the repair at global routing leaves long nets unbuffered. The repair needs
-  a slew margin for the detour that the route adds, and the plan needs these
-  paths shortened (design review N1).
-- The tree's leaf clusters span up to 98.6 um; a smaller cluster diameter
-  would shorten the leaf wires that make the FF hold misses.
+- Setup is the largest miss (-212.5 ps after the ECO), on the paths between
+  the update pipelines and the overflow table across the band, each with a
+  few long nets of high fanout. The plan must shorten them (design review
+  N1): the table placed at the pipelines' centre with the band moved off it,
+  its lookups registered, or the long nets duplicated at their drivers.
+- The ECO stage now routes the whole block again, so ``make signoff`` spends
+  about 5.5 hours in detailed routing (88 minutes for the routing stage's six
+  passes and some 4 hours for the ECO's 21). The residue at the band's east
+  edge sets that time, since the last passes clear it slowly: a lower density
+  there only, or a wider channel to the east macros, judged by passes 0 to 5.
+- The global routing stage estimates wires 1.25 times heavier at SS from
+  commit 9d362f2 (run E1), and the clock tree has smaller leaf clusters from
+  commit 5d4f145 (run C4); neither is routed yet.

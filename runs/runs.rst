@@ -94,6 +94,22 @@ R11   R10's tree; 19dabb4 to    global      -134.3    -38.7       -59.4 at 0    
                                 out of      repair    repair      before
                                 memory in                         repair
                                 its route
+                                sign-off of -292.9    -166.2      -46.6 at .        LVS 11    56.0%
+                                the 21-pass                       FF                shorts;
+                                route, no                                           DRC none
+                                ECO                                                 judged
+                                ECO         -212.5    -42.7       +2.5 at  .        2,284     112,883
+                                (b53d5ec),  (sign-    (sign-      FF                after     cells
+                                routed from off)      off)                          pass 5;   (56.3%)
+                                the guides,                                         LVS 111
+                                capped at                                           shorts,
+                                pass 5                                              DRC 79
+E1    9d362f2, R11's global     estimate    -274.0    -223.2      -80.6 at .        .         .             estimate_e1.rst
+      routes, capacitance x1.25 on global                         FF
+      (x1.0 -134.3)             routes
+C4    b53d5ec, R10's placement, clock tree  -1.7      -0.0023     +9.1 at  .        .         109,880       cts_c4.rst
+      leaf clusters of 30                                         FF                          cells
+      within 40 um
 ===== ========================= =========== ========= =========== ======== ======== ========= ============= =================
 
 The function runs are recorded in ``function_b1.rst`` (bench, mutants and
