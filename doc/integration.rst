@@ -335,3 +335,17 @@ The abstract check also fails on R6, at the pins that face a macro (section
 8.2). On R7's abstract it passes, and fails on a copy with the ``VSS`` pins
 moved to M8. The model check fails on a copy with every check arc of the SS
 model 25 ps late, at every input that it compares.
+
+8.6 Results on run R11
+----------------------
+
+On the database of run R11's ECO (commit b53d5ec, its route capped at pass 5)
+the abstract passes with its 464 signal pins on their planned edges and the
+supplies on M9, and the GDS and both netlists hold the block's instances
+(108,842, and 666,493 with fillers and taps). Flat timing of the hand-off
+netlist and SPEF gives -212.5 ps of setup, the sign-off's figure, and +14.9
+ps of hold. The model check fails as on R6 and for the same causes: the
+model reads output hold 15.2 to 27.8 ps better than flat timing at the worst
+port of each corner (``rx_ready``), with 184 to 217 of the 222 outputs beyond
+5 ps, and ``scan_out`` setup up to 20.4 ps better. The input checks stay
+within 4.6 ps. The SPEF has 1,131 drivers without parasitics.

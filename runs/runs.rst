@@ -110,6 +110,11 @@ E1    9d362f2, R11's global     estimate    -274.0    -223.2      -80.6 at .    
 C4    b53d5ec, R10's placement, clock tree  -1.7      -0.0023     +9.1 at  .        .         109,880       cts_c4.rst
       leaf clusters of 30                                         FF                          cells
       within 40 um
+R12   288d218, C4's tree,       global      -297.0    -146.2      -56.7 at 0 before .         113,412       route_r12.rst
+      estimates x1.25 at SS     route       (x1.25)   (x1.25)     FF       repair;            cells
+                                                                           conges-            (57.0%)
+                                                                           tion
+                                                                           after
 ===== ========================= =========== ========= =========== ======== ======== ========= ============= =================
 
 The function runs are recorded in ``function_b1.rst`` (bench, mutants and
