@@ -361,9 +361,12 @@ constrained, exceptions and SDC pass as well.
 
 - Setup is the largest miss (-212.5 ps after the ECO), on the paths between
   the update pipelines and the overflow table across the band, each with a
-  few long nets of high fanout. The plan must shorten them (design review
-  N1): the table placed at the pipelines' centre with the band moved off it,
-  its lookups registered, or the long nets duplicated at their drivers.
+  few long nets of high fanout. The table is small, 691 cells and 251.9 um2
+  in run R10's placement, but the placer spreads it over x 50 to 136 um and
+  y 22 to 168 um (5th to 95th percentile of its cells), between the four
+  pipelines that read it. The plan must shorten these paths (design review
+  N1): the table kept compact at the pipelines' centre with the band moved
+  off it, its lookups registered, or its state copied beside each pipeline.
 - The ECO stage now routes the whole block again, so ``make signoff`` spends
   about 5.5 hours in detailed routing (88 minutes for the routing stage's six
   passes and some 4 hours for the ECO's 21). The residue at the band's east
