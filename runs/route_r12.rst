@@ -40,9 +40,11 @@ and the long nets across the band stay long. FF hold now misses by 56.7 ps
 on the sprayer's path-table flops, whose capture leaf
 (``clkbuf_1_0__f_sprayer.path[20].table_clk``) adds 80.8 ps of wire at FF;
 the leaves of the sprayer's gated trees keep their span in run C4. SS hold
-misses by 47.3 ps, which run R11 did not show at SS (+17.5 ps); the scaled
-estimate also slows the clock nets at SS, and whether extraction agrees has
-not been checked.
+misses by 47.3 ps, which run R11 did not show at SS (+17.5 ps). The scale
+itself does not cause it: applied at SS alone to run R11's repaired
+database, as the stage applies it, it leaves SS hold at +17.7 ps (and FF hold
+at -59.4 ps). The miss comes from run C4's tree or R12's repair, and its path
+has not been read.
 
 Run R12 was not routed in detail. It shows that the plan's long paths, not
 the repair, set the slack (design review N1), and that the repair at global
