@@ -97,7 +97,8 @@ R11   R10's tree; 19dabb4 to    global      -134.3    -38.7       -59.4 at 0    
                                 sign-off of -292.9    -166.2      -46.6 at .        LVS 11    56.0%
                                 the 21-pass                       FF                shorts;
                                 route, no                                           DRC none
-                                ECO                                                 judged
+                                ECO (final                                          judged
+                                b53d5ec)
                                 ECO         -212.5    -42.7       +2.5 at  .        2,284     112,883
                                 (b53d5ec),  (sign-    (sign-      FF                after     cells
                                 routed from off)      off)                          pass 5;   (56.3%)
