@@ -125,7 +125,7 @@ $(MRT_BUILD)/5_2_route.odb: $(MRT_STAMPS)/detail_route.sum
 
 # ---------------------------------------------------------------- ECO on the routed database
 $(MRT_STAMPS)/eco.sum: mrt_force $(MRT_BUILD)/5_2_route.odb
-	$(call mrt_stamp,$(MRT_BUILD)/5_2_route.odb $(MRT_SDC) $(MRT_SHIFT_SDC) flow/stages/eco.tcl $(MRT_SETUP) $(MRT_FLOW_LIB) $(MRT_PLATFORM).done,$(MRT_OVERRIDES))
+	$(call mrt_stamp,$(MRT_BUILD)/5_2_route.odb $(MRT_SDC) $(MRT_SHIFT_SDC) flow/stages/eco.tcl flow/lib/ports.tcl $(MRT_SETUP) $(MRT_FLOW_LIB) $(MRT_PLATFORM).done,$(MRT_OVERRIDES))
 
 $(MRT_BUILD)/5_3_eco_repair.odb: $(MRT_STAMPS)/eco.sum
 	$(call mrt_run,5_3_eco,$(OPENROAD) -no_init -no_splash -exit flow/stages/eco.tcl)

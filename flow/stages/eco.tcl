@@ -10,6 +10,7 @@
 source [file join [file dirname [info script]] .. mrt setup.tcl]
 source [file join $design_root flow lib libraries.tcl]
 source [file join $design_root flow lib util.tcl]
+source [file join $design_root flow lib ports.tcl]
 set_thread_count $thread_count
 file mkdir $report_dir
 
@@ -18,6 +19,7 @@ set mode_sdc [dict create \
   func  $sdc_files \
   shift [list [file join $design_root constraints mrt_shift.sdc]]]
 set hold_margin      10
+set port_buffer_master BUFx4_ASAP7_75t_L
 set congestion_args  {-congestion_iterations 2 -allow_congestion}
 
 # The ECO mends a routed block that is near closure. Setup repair stops after
@@ -95,6 +97,14 @@ set before [cell_states]
 set_route_adjustments
 global_route -start_incremental {*}$congestion_args
 est::set_parasitics_src placement
+
+# Ports that still meet logic get their buffer here, ahead of the repair, so
+# that the repair sizes it and mends the hold and setup it moves (run R13's
+# sign-off found 20 such ports).
+log_step "port buffers"
+set port_buffers [buffer_logic_ports $port_buffer_master]
+puts "ECO: [llength $port_buffers] ports buffered: $port_buffers"
+
 repair_design
 
 rename design_is_routed design_is_routed_saved
