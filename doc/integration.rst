@@ -150,7 +150,10 @@ GDS                mrt.gds                      Layout streamed by the GDS stage
                                                 layout
 LEF                mrt.lef                      Abstract for placement and routing of the NIC
 Liberty            mrt_SS.lib, mrt_TT.lib,      Timing models of the func mode at SS, TT and FF,
-                   mrt_FF.lib                   TT for the power figures
+                   mrt_FF.lib                   TT for the power figures; read with ``-max``
+Liberty            mrt_SS_early.lib,            The same models with the earliest clock-to-output
+                   mrt_TT_early.lib,            (section 8.3); read with ``-min``
+                   mrt_FF_early.lib
 Netlist            mrt.v                        Timing netlist, without fillers and tap cells
 Netlist            mrt_physical.v               Every cell with its supply pins, for LVS and the
                                                 merge
@@ -194,7 +197,7 @@ macro.
 ----------------
 
 Each model is written by ``write_timing_model`` in a session with one corner
-loaded. With several corners loaded, the fast model takes the slow corner's
+loaded (``flow/stages/views.tcl``). With several corners loaded, the fast model takes the slow corner's
 clock-to-output and hides hold misses at the top. TT reads the platform's TT
 libraries, picked as for the other corners (``flow/lib/libraries.tcl``).
 
@@ -216,6 +219,19 @@ Clock to output     222     Delay and slew at seven loads up to 46 or 92 fF
 Clock tree path     2 x 2   Earliest and latest register arrival of clk and pclk
 =================== ======= =====================================================
 
+``write_timing_model`` writes one clock-to-output table per output and edge,
+from the latest path to the port, and a Liberty arc has no separate earliest
+value. So that the NIC does not read the block's output hold from the latest
+path, the same session writes an early model, ``mrt_CORNER_early.lib``
+(library ``mrt_CORNER_early``), for ``read_liberty -min``, with
+``mrt_CORNER.lib`` read with ``-max``. Its only change is in the
+clock-to-output tables: each is moved by the earliest less the latest arrival
+at the port for that output, clock and edge, as the session times the block
+without its derates. The earliest and the latest path end in the same port
+driver on the same net, so the move is taken as the same at every load. The
+moves reach 0 ps where one register drives the port and tens of ps where
+several registers behind different clock branches do.
+
 The clock tree paths are given in the following table, rise and fall at the
 clock pin, in ps.
 
@@ -234,8 +250,8 @@ The model leaves out the following, which flat timing with ``mrt.v``,
   uncertainty. The NIC's own derate applies to the model's arcs.
 * The input edge. Setup and hold are single values found with an ideal edge
   at the pin.
-* Hold at the outputs. The model has one clock-to-output table per edge, the
-  latest, and the NIC uses it for hold too.
+* Hold at the outputs, if the NIC reads ``mrt_CORNER.lib`` alone: that model
+  has only the latest clock-to-output, and the early model is needed for hold.
 * The resistance of the wire between an output's driver and its pin. The NIC's
   load is taken at the driver.
 * The bound of 941 ps from ``rst_n`` and ``presetn`` to their synchronizers, the
@@ -265,7 +281,8 @@ Liberty  OpenROAD           Port slacks of the routed block at the same corner
 ======== ================== ===================================================================
 
 For the Liberty, the model is instantiated alone in a top whose ports match the
-block's, and both it and the flat block (database and SPEF) get the same
+block's (``mrt_CORNER.lib`` read with ``-max``, ``mrt_CORNER_early.lib`` with
+``-min``), and both it and the flat block (database and SPEF) get the same
 constraints: the SDC's clocks, propagated, ``scan_en`` at 0, the SDC's 10 fF
 load, input and output delays of 0 on each port's clock, and no driving cell,
 derate or uncertainty. A port's worst setup and hold slack is then the period

@@ -594,7 +594,9 @@ proc check_model {} {
   read_technology
   quiet_read "mrt.lef" [list read_lef -library [require_file [file join $::view_dir mrt.lef]]]
   read_libraries [list $corner]
-  quiet_read "mrt_$::view.lib" [list read_liberty -corner $corner [require_file [file join $::view_dir mrt_$::view.lib]]]
+  # The late model times setup, the early one hold, as the NIC reads them.
+  quiet_read "mrt_$::view.lib" [list read_liberty -corner $corner -max [require_file [file join $::view_dir mrt_$::view.lib]]]
+  quiet_read "mrt_${::view}_early.lib" [list read_liberty -corner $corner -min [require_file [file join $::view_dir mrt_${::view}_early.lib]]]
 
   # One instance of the model, with the block's ports, as the NIC sees it
   set channel [open [require_file [file join $::view_dir mrt.v]]]
