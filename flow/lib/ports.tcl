@@ -8,13 +8,18 @@
 # known output. An input port whose net reaches any other cell gets a buffer
 # next to its pin for those loads (loads that are buffers already stay on the
 # port); an output port driven by any other cell gets a buffer between that
-# driver and the port. Clock ports are left to the tree. Returns the list of
-# ports buffered.
+# driver and the port. An output whose driver stands more than
+# far_output_um (Manhattan) from its pin gets a buffer at the pin as well, so
+# that the wire to the pin lies inside the block's arcs: the timing model takes
+# the NIC's load at the driver and does not see that wire's resistance (run
+# R13's scan_out[3] to [6] were driven from 131 um away, and the model read
+# their setup up to 16.5 ps better than flat timing). Clock ports are left to
+# the tree. Returns the list of ports buffered.
 proc is_buffer_master {name} {
   expr {[string match BUFx* $name] || [string match HB*x* $name]}
 }
 
-proc buffer_logic_ports {buffer_master} {
+proc buffer_logic_ports {buffer_master {far_output_um 20.0}} {
   set block    [ord::get_db_block]
   set buffered {}
   foreach bterm [$block getBTerms] {
@@ -51,12 +56,15 @@ proc buffer_logic_ports {buffer_master} {
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
           lappend drivers [[[$iterm getInst] getMaster] getName]
+          set driver [$iterm getInst]
         }
       }
       if {[llength $drivers] != 1} {
         error "buffer_logic_ports: output port $port has [llength $drivers] drivers"
       }
-      if {[is_buffer_master [lindex $drivers 0]]} {
+      lassign [$driver getLocation] driver_x driver_y
+      set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+      if {[is_buffer_master [lindex $drivers 0]] && $distance <= $far_output_um} {
         continue
       }
       # The driver's other loads stay on its net, and only the port moves to
