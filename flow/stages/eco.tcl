@@ -20,6 +20,16 @@ set mode_sdc [dict create \
   shift [list [file join $design_root constraints mrt_shift.sdc]]]
 set hold_margin      10
 set port_buffer_master BUFx4_ASAP7_75t_L
+
+# Clock gates whose latest flop arrives more than this many ps after the mean
+# flop arrival become ICGx2 in SLVT (late_gate_master). On run R14's routed
+# database the sprayer's credit and table gates were the latest sinks of clk,
+# up to 54.9 ps after the mean at SS with the tree's ICGx1, and the latest
+# flop arrived at 352.0 ps against the limit of 350 ps: with the 108 gates
+# beyond 20 ps in ICGx2 SLVT it read 344.7 ps (ICGx1 SLVT 347.8 ps, ICGx3
+# 345.4 ps, ICGx4 346.4 ps), on the extraction of that database.
+set late_gate_margin 20.0
+set late_gate_master ICGx2_ASAP7_75t_SL
 set congestion_args  {-congestion_iterations 2 -allow_congestion}
 
 # The ECO mends a routed block that is near closure. Setup repair stops after
@@ -71,6 +81,78 @@ proc destroy_wires {nets} {
   }
 }
 
+proc clock_pin_arrival {iterm} {
+  get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
+}
+
+# Flop clock pins below a net, through the buffers of the tree.
+proc gated_flops {net} {
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      lappend flops $iterm
+    } elseif {[string match BUF* [$master getName]]} {
+      set out [[$iterm getInst] findITerm Y]
+      if {[$out getNet] ne "NULL"} {
+        lappend flops {*}[gated_flops [$out getNet]]
+      }
+    }
+  }
+  return $flops
+}
+
+# The mean is taken over every flop, the 150 or so pclk flops included, which
+# lowers it by about 3 ps. Returns the number of gates resized.
+proc upsize_late_gates {margin master_name} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no cell $master_name"
+  }
+  set sum   0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    set cell [$inst getMaster]
+    if {![$cell isSequential] || [string match ICG* [$cell getName]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set sum [expr {$sum + [clock_pin_arrival $clock_pin]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no flop with a clock"
+  }
+  set mean [expr {$sum / $count}]
+  set resized 0
+  set latest_late 0.0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getMaster] eq $master} {
+      continue
+    }
+    set flops [gated_flops [[$inst findITerm GCLK] getNet]]
+    if {$flops eq {}} {
+      continue
+    }
+    set late [expr {max(0.0, [tcl::mathfunc::max {*}[lmap flop $flops {clock_pin_arrival $flop}]]) - $mean}]
+    set latest_late [expr {max($latest_late, $late)}]
+    if {$late > $margin} {
+      $inst swapMaster $master
+      incr resized
+    }
+  }
+  puts [format "ECO: mean flop clock arrival %.1f ps over %d flops, latest gated flop %.1f ps after it; %d gates to %s" \
+    $mean $count $latest_late $resized $master_name]
+  return $resized
+}
+
 # ---------------------------------------------------------------- timing on the routed wires
 log_step "extraction"
 extract_routed 5_3_eco_extracted
@@ -104,6 +186,9 @@ est::set_parasitics_src placement
 log_step "port buffers"
 set port_buffers [buffer_logic_ports $port_buffer_master]
 puts "ECO: [llength $port_buffers] ports buffered: $port_buffers"
+
+log_step "late clock gates"
+upsize_late_gates $late_gate_margin $late_gate_master
 
 repair_design
 
