@@ -14,6 +14,41 @@ suppress_message STA 1212
 read_technology
 read_scene_libraries $corner_names
 read_db [file join $build_dir 5_3_eco.odb]
+
+# ---------------------------------------------------------------- port nets
+# Each port's net carries the port's name, so that the netlist, the SPEF and
+# the layout name it alike. A buffer that the ECO puts between a port and its
+# logic leaves the port on a new net and the port's name on the net behind the
+# buffer; written so, the netlist drove each such output from two nets (run
+# R14: iverilog found two drivers on ack_valid, pready, pslverr, scan_out,
+# tx_grant_valid and tx_req_ready, and the SPEF named nets that the netlist
+# did not have). The net that holds a port's name without the port is renamed
+# first.
+proc name_port_nets {} {
+  set block   [ord::get_db_block]
+  set renamed 0
+  foreach bterm [$block getBTerms] {
+    set net  [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getName] eq $name || [llength [$net getBTerms]] != 1} {
+      continue
+    }
+    set holder [$block findNet $name]
+    if {$holder ne "NULL"} {
+      set base  port_core_[regsub -all {[^A-Za-z0-9_]} $name _]
+      set other $base
+      for {set index 1} {[$block findNet $other] ne "NULL"} {incr index} {
+        set other ${base}_$index
+      }
+      $holder rename $other
+    }
+    $net rename $name
+    incr renamed
+  }
+  puts "finish: $renamed port nets renamed to their ports"
+  return $renamed
+}
+name_port_nets
 set ::clock_tree_built 1
 read_modes [dict create \
   func  $sdc_files \
