@@ -212,8 +212,8 @@ under which nothing failed once the file was written; the row is removed with
 the file. Every other check passed or stands open on its pending row:
 routing, electrical (port buffers) and the one-bank merge goal.
 
-8. The window pair gap (run S2, commit 83f5748)
-===============================================
+8. The window pair gap (run R14, commit 83f5748)
+================================================
 
 After this record, ``make global_route`` and ``make detail_route`` of commit
 83f5748 (one row between the two macros of each window pair, with run C5's
@@ -222,5 +222,5 @@ cells 108,047, 110,093 after the tree and 110,176 after global routing; setup
 +2.0 ps at SS and hold met on global routes (x 1.25), no overflow. Its routing
 stage left 38,612, 7,929, 7,306, 255, 17 and 0 violations after passes 0 to 5
 (3,205 s, peak 37.1 GB), against run R13's 9 after pass 5, so the window-pin
-violations are gone at the routing stage. Its ECO, ECO route and sign-off were
-not run.
+violations are gone at the routing stage. Its ECO and what follows were run
+later, in runs R14 and R15 (``route_r14.rst``).

@@ -151,9 +151,120 @@ R13   fa24bc7 (flow of          global      +0.8      0           +10.0 at none 
                                             off)                                    20; DRC   (56.2%)
                                                                                     and LVS
                                                                                     clean
+R14   83f5748 (window pair      global      +2.3      0           -0.1 at  none     .         110,176       route_r14.rst
+      gap, C5's tree) to the    route                             FF                          (56.2%)
+      routing stage; ECO of     (x1.25)
+      531e561 (port buffers)    routing     +26.3     0           -4.5 at  .        0 after   .
+                                stage                             SS                pass 5
+                                (extracted)
+                                final       +28.0     0           +5.1 at  .        0 after   110,285
+                                stage                             FF                ECO pass  cells
+                                (own                                                7
+                                extraction)
+R15   R14's routing stage; ECO  final       +26.1     0           +6.6 at  .        0 after   110,300
+      of e07fbaf (far outputs,  (sign-off)  (sign-    (sign-off)  FF                ECO pass  cells
+      late gates ICGx2 SLVT)                off)                                    7; DRC    (56.2%)
+                                                                                    and LVS
+                                                                                    clean
 ===== ========================= =========== ========= =========== ======== ======== ========= ============= =================
 
 The function runs are recorded in ``function_b1.rst`` (bench, mutants and
 Murphi models on the final RTL). The CI run on commit f765792 gave coverage of
 99.74% of lines and 99.68% of branches and caught 27 of 30 mutants and 18 of
 20 in control logic (``doc/verification.rst``, sections 2.5 and 2.6).
+
+History of the closure
+=======================
+
+The following paragraphs tell how the closure came to its present state, the
+latest first. Each run named has its record in this folder.
+
+Run G3 (``runs/route_g3.rst``) found why every run up to G2 routed so
+badly: the scan chains were stitched along every row of cells, since the
+flow compared a band given in microns with locations in database units.
+Their links made 482 mm of wire, about a quarter of the global routes, and
+drove 7,546 of the 8,567 hold buffers of run G2. Since commit 51df3da the
+chains are stitched along 5.4 um bands at placement and again along the clock
+tree once it is built, and the global routing stage repairs slew and setup on
+the global routes. The global routes shrank from 1.81 m to 1.10 m with no
+overflow after one pass (155 tracks after 20 passes in run G2), setup on them
+is met at SS (+0.8 ps against -264.9 ps), and the block holds 110,418 cells
+after global routing against 120,862. The floorplan findings of the earlier
+runs (the macro wall, the band, the overflow table's views) were judged on
+routes that carried these links.
+
+
+Before run G3: the last ``make signoff`` from a clean checkout had been that
+of run R6 (commit fc7cc03, ``runs/route_r6.rst``), whose detailed
+route ended its single pass with 535,234 violations over 172,617 tracks of
+global overflow, a design more than twice the planned size. Its verdict was
+``SIGNOFF FAIL``, with routing, DRC, LVS (shorts), setup and hold, slew,
+capacitance and the clocks missed. The sign-off runs of run R11 on the band
+plan each ran from its own build clone and without the routing check
+(``runs/route_r11.rst``, sections 6 and 7).
+
+Since then the macros stand in two columns on the edges of the core instead of
+a wall in the middle of each row, M6 and M7 carry power straps only over the
+macros, the sprayer shares one feedback adjuster among its 64 paths, and the
+overflow table clears its maps itself (run F2, ``runs/floorplan_f2.rst``).
+Global placement holds a band down the middle of the field at half density,
+which stretches the overflow table and the pipelines' lookups north to south
+(run F3). The clock tree and global routing stages repair func and shift at
+SS and FF together. Run R8 built this design from a clean clone through global
+routing: 1,324 tracks of overflow after the tree, against 17,381 in run R7 and
+172,617 in run R6, and after the repair on global routes setup misses by 41.1
+ps and hold by 1.6 ps. Its detailed route left 106,006 violations after the
+first pass, a fifth of run R6's (``runs/route_r8.rst``). Global routing now
+leaves each layer its own share of tracks, M2 and M3 the most for pin access,
+and makes 20 passes over its overflow: on run R8's repaired cells it leaves
+no overflow (run G1, ``runs/route_g1.rst``, commit 419fc34). Run R9 routed that
+in detail: 73,936 violations after the first pass and 2,674 after the fifth,
+3 hours 23 minutes in, in three clusters beside the centre band; it was
+stopped in the sixth pass for time, and no routed database of the band plan
+exists yet (``runs/route_r9.rst``). The legalizer now keeps one free site on
+each side of a cell for pin access where the cells stand densest (run F4,
+``runs/floorplan_f4.rst``). Run R10, ``make signoff`` of commit 895a3b5 from a
+clean clone, built that placement and its clock tree (109,827 cells, setup
+-0.7 ps and hold met in both modes on placement parasitics,
+``runs/route_r10.rst``). Run R11 routed that tree in the same clone
+(``runs/route_r11.rst``): with the double-spacing rule taken off the clock
+nets below the sprayer's clock gates, global routing left no overflow, and a
+21-pass detailed route ended with 107 violations in one spot at the band's
+east edge (4 hours 3 minutes on 12 threads). That route went through the
+final stage, the GDS and the sign-off without an ECO: DRC found no judged
+marker on its 94 windows, LVS 11 shorts (run R6: 45,529 markers and 2,159
+shorts), and setup missed by 292.9 ps at SS. A detailed route that keeps a
+routed database's wires does not fit the 47 GB machine, so the ECO stage now
+routes the whole block again from the global routes after its repair, and
+the routing stage, which only gives the ECO its parasitics, stops after pass
+5 (commit b53d5ec). Run R11's ECO, routed that way with the route capped at
+pass 5 for time, reads setup -212.5 ps at SS (total -42.7 ns, from -166.2)
+and meets hold in both modes at both corners, with 2,284 router violations
+left. The worst paths run between update pipeline 2 and the overflow table
+across the band (design review N1). With wire estimates scaled to match
+extraction (run E1), global routing of a tree with smaller leaf clusters (runs
+C4 and R12) reads -297.0 ps after its repair: the repair at global routing
+does not shorten those paths.
+
+Commit cb3d7ca therefore gives each update pipeline a view of the overflow
+table that holds the entries it owns (specification section 5.3): an entry's
+transfer carries its bank, so only one pipeline ever reads or writes it, and
+the views share only the allocation. ``make table_proof`` proves the views
+equal to one shared table by induction, and the bench, coverage and mutants
+give the same results as before (``doc/verification.rst``, section 2.8).
+Run G2 (``runs/route_g2.rst``) placed it with the placement wire estimate
+scaled to match extraction (run E2, ``runs/estimate_e2.rst``): each view
+stands beside its pipeline, the centre band is no longer needed and was
+removed (6,359 fewer cells), and on the global routing stage's routes before
+repair setup reads -196.1 ps at SS against run R12's -384.2 ps on the same
+estimate, and -264.9 ps after the stage's repair and incremental route
+(R12: -297.0 ps; total -101.5 ns against -146.2 ns, hold at FF -17.1 ps
+against -56.7 ps). The repair at global routing still judges the nets it
+touches on placement estimates and leaves long unbuffered nets slewing at 300
+to 500 ps; the worst path now runs from the dispatch to pipeline 2's read
+stage, and the sprayer holds 817 of the 1,484 failing endpoints. The overflow
+that global routing leaves after 20 passes (155 tracks) lies in the sprayer
+on the columns of the M5 straps, and the stage now routes clock nets by the
+default rule, since the router's own recovery took the rule off them one at a
+time with 20 passes each and ran past the stage's time-out. Detailed routing
+of this design was not started. The block has not been signed off.
