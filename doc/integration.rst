@@ -40,6 +40,20 @@ the clk pin with the block's latency inside them, and the model gives the
 earliest and latest register arrival as the clock tree path of the pin
 (section 8.3).
 
+The clock's arrival at the block's sinks on run R15's final database and its
+extraction is given in the following table, in ps after the edge at the clk
+pin (project clock script, SRAM clock pins included; sign-off's mean over the
+registers alone in parentheses). The NIC balances the two instances and the
+registers at the far end of each link against the mean.
+
+====== ======== =============== ======== =====
+Corner Earliest Mean            Latest   Skew
+====== ======== =============== ======== =====
+SS     279.0    299.1 (279.6)   348.7    69.6
+TT     .        . (224.1)       .        .
+FF     188.3    207.5 (194.5)   238.2    49.9
+====== ======== =============== ======== =====
+
 3. Resets
 =========
 
@@ -63,8 +77,11 @@ cycles later, so an access about 275 ns after release is performed, and
 4. Port timing
 ==============
 
-Every data input and valid goes straight to a register, and every output comes
-straight from one. The NIC must meet the external delays in the following table,
+Every port meets buffers only inside the block (specification, section
+9.4): each input's net reaches buffers and nothing else, and each output is
+driven by a buffer within 20 um of its pin. Behind the buffers the data inputs
+reach their registers directly or, for 16 ``rx_desc`` bits and the valids and
+readys, through a gate, and each output comes from a register. The NIC must meet the external delays in the following table,
 counted from the mean clk arrival at the block's registers. Sign-off drives the
 inputs with ``BUFx4_ASAP7_75t_L`` and loads the outputs with 10 fF, and drives
 the clock pins with ``BUFx8_ASAP7_75t_L``. The NIC's drivers should be no weaker
@@ -115,11 +132,11 @@ The drops of the NIC grid and of the block add, and their sum must stay within
 3% per rail. The block takes at most 2% for its own grid, from its M9 pins to
 the cells, and the NIC grid must hold the block's M9 straps within 1% of the
 supply (specification, section 11). The present grid, with M6 and M7 straps
-over the macros only, dropped 1.90% on VDD and 2.56% on VSS at 136.5 mW in
-the sign-off of run R11's ECO (estimates on the abstract SRAM models, with
-ideal supplies on the M9 pins). VSS is over the block's 2% share, so until the
-grid is strengthened the NIC grid must hold the block's VSS straps within
-0.44%.
+over the macros only, dropped 1.86% on VDD and 2.46% on VSS at 139.5 mW
+(TT, workload run) in the sign-off of run R15 (estimates on the abstract SRAM
+models, with ideal supplies on the M9 pins). VSS is over the block's 2% share,
+so until the grid is strengthened the NIC grid must hold the block's VSS
+straps within 0.54%.
 
 7. Scan
 =======
@@ -139,8 +156,8 @@ netlist.
 ``make views`` builds the views into ``build/mrt/views`` from the final database
 (``6_final.odb``) and its extraction (``6_final.spef``), and ``make check_views``
 reads them back. They are listed in the following table. They have been built
-and checked on the final database of run R6, which is not clean (its router
-violations are listed in ``signoff/pending``), and the block is not signed off.
+and checked on the final database of run R15, whose sign-off leaves one slew
+pin and one goal open (``signoff/pending``), so the block is not signed off.
 
 ================== ============================ ==================================================
 View               File                         Content and use
@@ -161,8 +178,9 @@ SPEF               mrt.spef                     Parasitics of the final layout, 
                                                 every corner
 SDC                mrt_func.sdc, mrt_shift.sdc  Constraints of the two modes, for flat timing with
                                                 mrt.v and mrt.spef
-Release compliance .                            Withdrawn-shape check over the netlist and the
-                                                memory set, not yet run
+Release compliance .                            Withdrawn-shape check over the netlists and the
+                                                memory set (``check_all.sh final``): none found
+                                                on run R15
 ================== ============================ ==================================================
 
 ``mrt.gds`` and ``mrt.spef`` are links to the stage outputs. ``write_sdc`` writes
@@ -175,7 +193,7 @@ one nearest the mean clk arrival over all three.
 ------------
 
 The abstract is written with ``write_abstract_lef -bloat_occupied_layers``. Its
-content on run R6's database is given in the following table.
+content on run R15's database is given in the following table.
 
 ================= ================================================================
 Item              Value
@@ -187,11 +205,9 @@ Supply pins       ``VDD`` and ``VSS``, eight M9 straps each, 1.6 um wide at a
 Obstructions      The whole outline on M1 to M9 and on the Vt implant layers
 ================= ================================================================
 
-The grid of the edge-column plan gives the same supply pins. An abstract
-written from run R7's globally routed database has eight M9 straps of each
-net, and its pins meet the pin plan, the gaps between the banks included.
-R6's pins were placed before that plan, and 49 west and 81 east pins face a
-macro.
+``make check_views`` found the pins on their planned edges in the planned
+counts, and the supply pins on M9 only, with every M9 strap of the grid among
+them.
 
 8.3 Timing model
 ----------------
@@ -228,19 +244,19 @@ path, the same session writes an early model, ``mrt_CORNER_early.lib``
 clock-to-output tables: each is moved by the earliest less the latest arrival
 at the port for that output, clock and edge, as the session times the block
 without its derates. The earliest and the latest path end in the same port
-driver on the same net, so the move is taken as the same at every load. The
-moves reach 0 ps where one register drives the port and tens of ps where
-several registers behind different clock branches do.
+driver on the same net, so the move is taken as the same at every load. On run
+R15 the moves were -25.3 to -7.6 ps at SS, -19.3 to -5.0 ps at TT and -15.1
+to -3.6 ps at FF.
 
-The clock tree paths are given in the following table, rise and fall at the
-clock pin, in ps.
+The clock tree paths of run R15's models are given in the following table,
+rise and fall at the clock pin, in ps.
 
 ====== ================= ================= =============== ===============
 Corner clk earliest      clk latest        pclk earliest   pclk latest
 ====== ================= ================= =============== ===============
-SS     249.0, 268.6      408.0, 443.5      46.9, 51.4      51.9, 56.3
-TT     196.3, 204.7      352.7, 389.1      36.7, 38.3      40.9, 42.7
-FF     165.8, 170.1      325.8, 359.0      31.3, 31.6      35.1, 35.6
+SS     249.3, 269.3      326.0, 354.3      47.6, 52.0      54.5, 59.0
+TT     199.8, 211.5      255.2, 273.6      37.0, 38.6      43.0, 44.6
+FF     171.5, 175.3      224.1, 239.6      31.4, 31.7      36.9, 37.4
 ====== ================= ================= =============== ===============
 
 The model leaves out the following, which flat timing with ``mrt.v``,
@@ -253,7 +269,7 @@ The model leaves out the following, which flat timing with ``mrt.v``,
 * Hold at the outputs, if the NIC reads ``mrt_CORNER.lib`` alone: that model
   has only the latest clock-to-output, and the early model is needed for hold.
 * The resistance of the wire between an output's driver and its pin. The NIC's
-  load is taken at the driver.
+  load is taken at the driver, which stands within 20 um of the pin.
 * The bound of 941 ps from ``rst_n`` and ``presetn`` to their synchronizers, the
   internal paths and the shift mode.
 
@@ -297,72 +313,33 @@ unchanged, and the hold uncertainty of 10 ps is the margin that the SDC gives
 every hold check of a link. Half of it is left to the model and half to the
 NIC's own clock, and setup takes the same bound.
 
-8.5 Results on run R6
----------------------
-
-The flat timing of the hand-off netlist and SPEF at SS gives the worst slacks
-in the following table, against sign-off's figures of run R6.
-
-===== ============= ============ ================ ===============
-Mode  Setup (views) Hold (views) Setup (sign-off) Hold (sign-off)
-===== ============= ============ ================ ===============
-func  -650.3 ps     -50.6 ps     -650.3 ps        -50.6 ps
-shift 568.2 ps      -234.6 ps    .                -234.7 ps
-===== ============= ============ ================ ===============
-
-The shift hold differs by 0.1 ps, which has not been traced. The netlists hold
-the database's 110,263 instances and, with fillers and taps, 664,813, as does
-the GDS. R6's GDS was streamed before the GDS stage kept short wire ends, so it
-lacks 29 M2 jogs. R6's SPEF has 1,109 drivers without parasitics, and the view
-reads the same number.
-
-The differences of the model's slack from flat timing are given in the
-following table, as model less flat in ps, with the number of ports beyond
-5 ps in parentheses. A positive difference means that the model reads better
-than the block.
-
-============ ===== ====================== ====================== ======================
-Check        Ports SS                     TT                     FF
-============ ===== ====================== ====================== ======================
-Input setup  167   -0.0 to +5.2 (1)       -0.0 to +3.2 (0)       -0.0 to +1.8 (0)
-Input hold   167   -0.1 to +0.0 (0)       -0.0 to +0.0 (0)       -0.0 to +0.0 (0)
-Output setup 222   +0.4 to +40.3 (9)      +0.4 to +41.0 (9)      +0.5 to +41.4 (9)
-Output hold  222   -22.0 to +22.6 (219)   -26.9 to +17.6 (196)   -30.2 to +14.8 (184)
-============ ===== ====================== ====================== ======================
-
-The check fails, and the misses are the model's:
-
-* Flat timing takes the smallest input capacitance of each cell for the
-  earliest arrival, and the model has only the latest clock-to-output, so hold
-  at an output reads 5 to 23 ps too well at SS (``ack_valid`` 681.0 ps flat,
-  703.6 ps in the model).
-* The seven ``scan_out`` pins of the clk chains are driven over long wires,
-  whose resistance in front of the load the model does not see. Their setup
-  reads up to 41 ps too well and their hold up to 30 ps too badly.
-* ``tx_req_valid`` reaches the sprayer's request flops over 353 ps of logic, and
-  its setup reads 5.2 ps too well at SS. The cause has not been found.
-
-With the SDC's driving cells on both sides, the input checks at SS differ by
--14.7 to +14.6 ps, 34 ports beyond 5 ps each for setup and hold (``rx_desc[10]``
-the largest), because the model's arcs do not follow the slew of the NIC's
-driver. Hold of every link and setup of ``scan_out`` must therefore be signed
-off flat in the NIC, with ``mrt.v``, ``mrt.spef`` and the SDC files.
-
-The abstract check also fails on R6, at the pins that face a macro (section
-8.2). On R7's abstract it passes, and fails on a copy with the ``VSS`` pins
-moved to M8. The model check fails on a copy with every check arc of the SS
-model 25 ps late, at every input that it compares.
-
-8.6 Results on run R11
+8.5 Results on run R15
 ----------------------
 
-On the database of run R11's ECO (commit b53d5ec, its route capped at pass 5)
-the abstract passes with its 464 signal pins on their planned edges and the
-supplies on M9, and the GDS and both netlists hold the block's instances
-(108,842, and 666,493 with fillers and taps). Flat timing of the hand-off
-netlist and SPEF gives -212.5 ps of setup, the sign-off's figure, and +14.9
-ps of hold. The model check fails as on R6 and for the same causes: the
-model reads output hold 15.2 to 27.8 ps better than flat timing at the worst
-port of each corner (``rx_ready``), with 184 to 217 of the 222 outputs beyond
-5 ps, and ``scan_out`` setup up to 20.4 ps better. The input checks stay
-within 4.6 ps. The SPEF has 1,131 drivers without parasitics.
+On run R15's final database (``runs/route_r14.rst``) every part of
+``make check_views`` passes. The abstract has its 464 signal pins on their
+planned edges (west 132, north 114, east 116, south 102) and its supplies on
+M9 only; the GDS and both netlists hold the block's instances; the SPEF has
+1,054 drivers without parasitics, as many as the database; both SDC files read
+without a reference outside them. The model's arcs differ from flat timing of
+the routed block as given in the following table, as model less flat in ps,
+with no port beyond the 5 ps tolerance. A positive difference means that the
+model reads better than the block.
+
+============ ===== =============== =============== ===============
+Check        Ports SS              TT              FF
+============ ===== =============== =============== ===============
+Input setup  167   -0.0 to +0.0    -0.0 to +0.0    -0.0 to +0.0
+Input hold   167   -0.0 to +0.0    -0.0 to +0.0    -0.0 to +0.0
+Output setup 222   +0.5 to +2.4    +0.5 to +2.2    +0.5 to +2.0
+Output hold  222   -2.0 to -0.4    -1.7 to -0.4    -1.7 to -0.4
+============ ===== =============== =============== ===============
+
+Two changes brought the model within the tolerance. Runs R6, R11 and R13 read
+output hold up to 23 to 30 ps better than flat timing, because the model had
+only the latest clock-to-output; the early models of section 8.3 give the
+earliest. And ``scan_out``, ``fb_ready`` and ``ack_event[104]`` to ``[109]``
+were driven over 60 to 250 um of wire whose resistance the model does not
+see, so their setup read up to 41 ps better (run R6) and 10 ps better (run
+R14); the ECO now puts a buffer at the pin of every output driven from more
+than 20 um away (specification, section 9.4).

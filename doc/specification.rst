@@ -732,6 +732,20 @@ South clk, rst_n, pclk, presetn, APB, scan_en, 102  M5    clk fixed 0.6 um from 
                                                           20 um, the rest by the pin placer
 ===== ======================================== ==== ===== ===================================
 
+Each port meets buffers only inside the block, so that the NIC drives known
+input pins and is driven by a known output. The ECO stage on the routed
+database (``flow/lib/ports.tcl``) puts a buffer (BUFx4, low Vt) at the pin of
+each input whose net reaches any cell other than a buffer, for those loads,
+and between the driver and the pin of each output driven by any other cell or
+from more than 20 um away; the ECO's repair then times it, and the final stage
+gives each port's net the port's name. On run R14 the first two rules
+buffered 33 ports (the valid and ready of rx, tx request, tx grant and ack,
+``fb_valid``, 16 ``rx_desc`` bits that feed logic directly, the APB controls,
+``pready``, ``pslverr``, both resets, ``scan_out[1]`` and ``scan_out[7]``),
+and on run R15 the distance rule added 15 outputs (``ack_event[79]`` and
+``[104]`` to ``[109]``, ``fb_ready``, ``scan_out[0]`` and ``[2]`` to ``[6]``,
+``tx_grant[59]``).
+
 10. Clock tree
 ==============
 
@@ -791,6 +805,13 @@ in five steps:
   leaf of the nearest ungated flop or the net above it, whichever brings it
   nearer the mean. A BUFx8 driving the 25 fF pin costs 41 to 43 ps at SS.
 
+The tree's gates are ICGx1. On the routed database the ECO stage
+(``flow/stages/eco.tcl``) resizes each gate whose latest flop arrives more
+than 20 ps after the mean flop arrival to ICGx2 SLVT: on run R14's routing
+stage the sprayer's credit and table gates were the latest sinks, 55 ps after
+the mean, and 108 gates so resized brought the latest flop from 352.0 to
+344.7 ps at SS on that database's extraction (run R15 makes the change).
+
 Clock buffers are SLVT, because each level costs 28 to 30 ps at SS and the
 insertion limit leaves no room for LVT levels. The tree is estimated with M5
 wire resistance.
@@ -801,8 +822,11 @@ skew with the SRAM clock pins included. For ASAP7, sign-off allows a port
 register 5% of the period (47 ps) or 30 ps from the mean, and the plan uses the
 tighter 30 ps. On placement parasitics the tree of run R3 gives 337.9 ps of
 insertion, 68.7 ps of skew and 26.6 ps of port register offset at SS. On the
-congested global routes of the same run the latency reaches 609.2 ps, so the
-figures are not yet met on a routed tree.
+congested global routes of the same run the latency reached 609.2 ps. On run
+R15's routed final database and its extraction the script reads 348.7 ps of
+insertion, 69.6 ps of skew and 25.1 ps of port register offset at SS, and
+238.2 ps, 49.9 ps and 15.1 ps at FF, so the tree without the trunk meets the
+figures, with 1.3 ps of insertion to spare.
 
 ============================ ====== ======================= ============ =====================
 Figure                       Limit  Sinks                   Corners      Measured by

@@ -604,13 +604,16 @@ Floorplan and scan targets Placed database and 52% utilization, 1.5:1, halos, pi
                                                supply on M8 and M9
 ========================== =================== ================================== ========================
 
-The scripts gave the following results. The scan shift simulation passed on the
-netlist of run R2 (after the clock tree and hold repair) for all eight chains,
-12,504 flops in all. The four-state reset simulation passed on the same netlist
-in all seven phases. The clock tree script passed at SS and FF on run R3's tree
-with placement parasitics (337.9 ps insertion, 68.7 ps skew and 26.6 ps port
-register offset at SS), and has not run on routed parasitics. Each failed on its
-bad input when it was written.
+The scripts gave the following results on run R15's final netlist and
+database (``runs/route_r14.rst``, section 7). The scan shift simulation shifted
+through all eight chains, 14,504 flops, and the four-state reset simulation
+found no unknown control output in its seven phases, both after commit
+96d67cc added the model of the ECO's ICGx2 clock gate, without which both had
+stopped. The clock tree script read 348.7 ps of insertion, 69.6 ps of skew and
+25.1 ps of port register offset at SS and 238.2 ps, 49.9 ps and 15.1 ps at
+FF. ``check_all.sh final`` passed (SLVT 2.8%, no withdrawn shape, floorplan
+and scan targets), and ``make check_views`` passed in every part. Each script
+failed on its bad input in the same run.
 
 5. Sign-off
 ===========
@@ -642,15 +645,15 @@ checkout to GDS and runs the command and the project scripts.
 6. Status
 =========
 
-The eleven runs of section 2 before one_bank_merges, with the checks of section
-2.5, pass at ``UPDATE_PIPES`` = 4 under ``signoff run signoff/mrt.toml --only
-lock,design,bench,mutants -j 4``, with the figures in the following table. The
-mutants results are those of section 2.5. Coverage and gate-level simulation
-were not part of that run, and the block is not signed off. The one_bank_merges
-run passes its own checks, and its figure misses its goal (section 2.7). The
-results of the Murphi models are those of section 3.3. Misses stand in
-``tb/pending`` and ``signoff/pending`` with their figures until they are closed.
-The bench has one, the goal of section 2.7 (``mrt:goals:bench_one_bank_merges_mfps``).
+The sign-off of run R15 (``runs/route_r14.rst``, section 5) passed the bench,
+coverage (99.74% of lines, 99.68% of branches), mutants (28 of 30, 18 of 20
+in control logic) and the gate-level runs of every bench run on the
+synthesized and the final netlist, with the figures in the following table.
+The one_bank_merges run passes its own checks, and its figure misses its goal
+(section 2.7), which stands in ``signoff/pending``
+(``mrt:goals:bench_one_bank_merges_mfps``). The results of the Murphi models
+are those of section 3.3. The block is not signed off: besides the goal, one
+slew pin stands open (``mrt:electrical``).
 
 ======================= =========== ===============
 Figure                  Value       Run
@@ -659,11 +662,8 @@ ack_latency_cycles      7           latency
 sustained_mfps          1,062.7     workload
 one_bank_mfps           531.3       one_bank
 one_bank_merges_mfps    523.3       one_bank_merges
-Simulation of all runs  9.5 s       All eleven
+Simulation of all runs  10.8 s      All twelve
 ======================= =========== ===============
 
-The twelve runs took 14.1 s of simulation together (sign-off figure
-``rtl_simulation_s``) in the run of section 2.7, and the eleven before them
-14.5 s under ``signoff run signoff/mrt.toml --only lock,design,bench -j 2`` on
-commit fff70fa, both on a shared machine. The one_bank_merges run alone took
-0.33 s in a Verilator build with sign-off's options.
+All figures are estimates on the abstract SRAM models. The runs took 10.8 s
+of simulation together (sign-off figure ``rtl_simulation_s``) in that run.
