@@ -157,8 +157,16 @@ Routing failed only on its pending row, under which nothing failed: the
 routing check found 0 violations, 0 shorts and 0 opens over 107,527 signal
 nets (882,544 um of wire, 1,340,968 vias). The row was taken out of the run's
 copy of ``signoff/pending`` while the run went, but the run had read the file
-at its start; it is removed from the repository, so the same build should
-read ``SIGNOFF OPEN`` (not rerun to show it). The figures:
+at its start. It is removed from the repository (commit 2b9915b), and a
+second sign-off of the same build with that file (``signoff run
+signoff/mrt.toml -j 7 --out build/signoff/mrt_open``, 4,021 s, beside CI)
+reads:
+
+.. code-block:: text
+
+   SIGNOFF OPEN mrt (not signed off): 26 passed; open: electrical, goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with the same items open as below. The figures of the first run:
 
 ============================ ==================================================
 Check                        Result
