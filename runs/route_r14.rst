@@ -21,7 +21,11 @@ sign-off was not run.
 Run R15 is a copy of R14's clone and build folder after R14's routing stage,
 brought to commit e07fbaf (output buffers at the pins of far outputs, df07fb6,
 and late clock gates resized in the ECO, e07fbaf), and ``make signoff`` in it:
-again only the ECO stage and what follows ran. Every stage up to the routing
+again only the ECO stage and what follows ran. Commit 51fc8a3 (port nets
+named after their ports in the final stage) was pulled into the clone during
+R15's ECO route, before its final stage started, so R15's final stage, GDS,
+views and sign-off are those of 51fc8a3; its scan shift and reset simulations
+were run again at 96d67cc (section 7). Every stage up to the routing
 stage is therefore that of a clean clone of 83f5748, and their inputs equal
 those of e07fbaf.
 
