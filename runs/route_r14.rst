@@ -145,6 +145,7 @@ extraction:
 
 The early models were moved by -25.3 to -7.6 ps at SS, -19.3 to -5.0 ps at
 TT and -15.1 to -3.6 ps at FF. The GDS took 27 s and the views 453 s.
+The GDS of R15 is drawn in ``runs/route_r15.png``.
 
 5. Sign-off of run R15
 ======================

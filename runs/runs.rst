@@ -166,6 +166,17 @@ R15   R14's routing stage; ECO  final       +26.1     0           +6.6 at  .    
       late gates ICGx2 SLVT)                off)                                    7; DRC    (56.2%)
                                                                                     and LVS
                                                                                     clean
+R16   c78bc76 (constant         global      +2.3      0           -0.1 at  none     .         110,176       route_r16.rst
+      output's own tie cell),   route                             FF                          (56.2%)
+      make signoff from a       (x1.25)
+      clean clone               routing     +26.3     0           -4.5 at  .        0 after   .
+                                stage                             SS                pass 5
+                                (extracted)
+                                final       +27.9     0           +7.0 at  .        0 after   110,300
+                                (sign-off)  (sign-    (sign-off)  FF                ECO pass  cells
+                                            off)                                    7; DRC    (56.2%)
+                                                                                    and LVS
+                                                                                    clean
 ===== ========================= =========== ========= =========== ======== ======== ========= ============= =================
 
 The function runs are recorded in ``function_b1.rst`` (bench, mutants and
@@ -178,6 +189,21 @@ History of the closure
 
 The following paragraphs tell how the closure came to its present state, the
 latest first. Each run named has its record in this folder.
+
+Run R16 (``runs/route_r16.rst``) is the first ``make signoff`` since run R6
+in which every stage, the sign-off and the project's scripts come from one
+commit (c78bc76) and one clean clone. Its stages up to routing repeat run
+R14's to the last reported digit, and its ECO gives the constant output
+``ack_event[79]`` a tie cell of its own beside its pin, which mends the one
+slew miss of run R15. Its sign-off failed electrical only on the stale
+pending row of that slew pin, and a second sign-off of the same build with the
+row removed leaves only the one-bank merge goal open.
+
+Runs R14 and R15 (``runs/route_r14.rst``) brought the first routed database
+without a router violation (R14, from a clean clone of 83f5748 to the routing
+stage), port buffers, early timing models, resized late clock gates and port
+nets named after their ports (R15, on R14's routed database), and R15's
+sign-off left one slew pin and the one-bank merge goal open.
 
 Run G3 (``runs/route_g3.rst``) found why every run up to G2 routed so
 badly: the scan chains were stitched along every row of cells, since the
