@@ -40,7 +40,7 @@ the clk pin with the block's latency inside them, and the model gives the
 earliest and latest register arrival as the clock tree path of the pin
 (section 8.3).
 
-The clock's arrival at the block's sinks on run R15's final database and its
+The clock's arrival at the block's sinks on run R16's final database and its
 extraction is given in the following table, in ps after the edge at the clk
 pin (project clock script, SRAM clock pins included; sign-off's mean over the
 registers alone in parentheses). The NIC balances the two instances and the
@@ -49,9 +49,9 @@ registers at the far end of each link against the mean.
 ====== ======== =============== ======== =====
 Corner Earliest Mean            Latest   Skew
 ====== ======== =============== ======== =====
-SS     279.0    299.1 (279.6)   348.7    69.6
-TT     .        . (224.1)       .        .
-FF     188.3    207.5 (194.5)   238.2    49.9
+SS     279.2    299.2 (279.6)   347.3    68.0
+TT     .        . (224.2)       .        .
+FF     187.8    207.6 (194.5)   239.4    51.6
 ====== ======== =============== ======== =====
 
 3. Resets
@@ -133,7 +133,7 @@ The drops of the NIC grid and of the block add, and their sum must stay within
 the cells, and the NIC grid must hold the block's M9 straps within 1% of the
 supply (specification, section 11). The present grid, with M6 and M7 straps
 over the macros only, dropped 1.86% on VDD and 2.46% on VSS at 139.5 mW
-(TT, workload run) in the sign-off of run R15 (estimates on the abstract SRAM
+(TT, workload run) in the sign-off of run R16 (estimates on the abstract SRAM
 models, with ideal supplies on the M9 pins). VSS is over the block's 2% share,
 so until the grid is strengthened the NIC grid must hold the block's VSS
 straps within 0.54%.
@@ -156,8 +156,8 @@ netlist.
 ``make views`` builds the views into ``build/mrt/views`` from the final database
 (``6_final.odb``) and its extraction (``6_final.spef``), and ``make check_views``
 reads them back. They are listed in the following table. They have been built
-and checked on the final database of run R15, whose sign-off leaves one slew
-pin and one goal open (``signoff/pending``), so the block is not signed off.
+and checked on the final database of run R16, whose sign-off leaves one goal
+open (``signoff/pending``), so the block is not signed off.
 
 ================== ============================ ==================================================
 View               File                         Content and use
@@ -180,7 +180,7 @@ SDC                mrt_func.sdc, mrt_shift.sdc  Constraints of the two modes, fo
                                                 mrt.v and mrt.spef
 Release compliance .                            Withdrawn-shape check over the netlists and the
                                                 memory set (``check_all.sh final``): none found
-                                                on run R15
+                                                on run R16
 ================== ============================ ==================================================
 
 ``mrt.gds`` and ``mrt.spef`` are links to the stage outputs. ``write_sdc`` writes
@@ -193,7 +193,7 @@ one nearest the mean clk arrival over all three.
 ------------
 
 The abstract is written with ``write_abstract_lef -bloat_occupied_layers``. Its
-content on run R15's database is given in the following table.
+content on run R16's database is given in the following table.
 
 ================= ================================================================
 Item              Value
@@ -245,18 +245,18 @@ clock-to-output tables: each is moved by the earliest less the latest arrival
 at the port for that output, clock and edge, as the session times the block
 without its derates. The earliest and the latest path end in the same port
 driver on the same net, so the move is taken as the same at every load. On run
-R15 the moves were -25.3 to -7.6 ps at SS, -19.3 to -5.0 ps at TT and -15.1
-to -3.6 ps at FF.
+R16 the moves were -25.3 to -7.5 ps at SS, -19.2 to -4.9 ps at TT and -15.1
+to -3.5 ps at FF.
 
-The clock tree paths of run R15's models are given in the following table,
+The clock tree paths of run R16's models are given in the following table,
 rise and fall at the clock pin, in ps.
 
 ====== ================= ================= =============== ===============
 Corner clk earliest      clk latest        pclk earliest   pclk latest
 ====== ================= ================= =============== ===============
-SS     249.3, 269.3      326.0, 354.3      47.6, 52.0      54.5, 59.0
-TT     199.8, 211.5      255.2, 273.6      37.0, 38.6      43.0, 44.6
-FF     171.5, 175.3      224.1, 239.6      31.4, 31.7      36.9, 37.4
+SS     249.4, 269.5      324.7, 352.9      47.6, 52.0      54.3, 58.7
+TT     199.9, 210.9      256.4, 274.9      37.0, 38.6      42.8, 44.5
+FF     171.0, 174.8      225.2, 240.8      31.4, 31.7      36.8, 37.2
 ====== ================= ================= =============== ===============
 
 The model leaves out the following, which flat timing with ``mrt.v``,
@@ -313,10 +313,10 @@ unchanged, and the hold uncertainty of 10 ps is the margin that the SDC gives
 every hold check of a link. Half of it is left to the model and half to the
 NIC's own clock, and setup takes the same bound.
 
-8.5 Results on run R15
+8.5 Results on run R16
 ----------------------
 
-On run R15's final database (``runs/route_r14.rst``) every part of
+On run R16's final database (``runs/route_r16.rst``) every part of
 ``make check_views`` passes. The abstract has its 464 signal pins on their
 planned edges (west 132, north 114, east 116, south 102) and its supplies on
 M9 only; the GDS and both netlists hold the block's instances; the SPEF has
@@ -331,8 +331,8 @@ Check        Ports SS              TT              FF
 ============ ===== =============== =============== ===============
 Input setup  167   -0.0 to +0.0    -0.0 to +0.0    -0.0 to +0.0
 Input hold   167   -0.0 to +0.0    -0.0 to +0.0    -0.0 to +0.0
-Output setup 222   +0.5 to +2.4    +0.5 to +2.2    +0.5 to +2.0
-Output hold  222   -2.0 to -0.4    -1.7 to -0.4    -1.7 to -0.4
+Output setup 222   +0.5 to +2.6    +0.4 to +2.3    +0.5 to +2.1
+Output hold  222   -2.1 to -0.4    -1.8 to -0.4    -1.9 to -0.4
 ============ ===== =============== =============== ===============
 
 Two changes brought the model within the tolerance. Runs R6, R11 and R13 read

@@ -746,6 +746,16 @@ and on run R15 the distance rule added 15 outputs (``ack_event[79]`` and
 ``[104]`` to ``[109]``, ``fb_ready``, ``scan_out[0]`` and ``[2]`` to ``[6]``,
 ``tx_grant[59]``).
 
+A constant output whose tie cell stands more than 20 um from its pin gets a
+tie cell of its own beside the pin, which feeds the port's buffer, and the
+buffer that carried the constant to the pin is removed when nothing else
+reads it. Synthesis maps each constant to one tie cell for the whole block,
+and ``ack_event[79]``, bit 15 of the cumulative sequence, always 0 since a
+base ends at 32,767 (section 5.1), was fed from that cell's buffer at the
+south edge: on run R15 the buffer at its pin saw 432.5 ps of slew at SS over
+251.7 um of wire, against 320 ps. On run R16, with its own tie cell, no pin of
+the block is over the slew limit (the worst 258.2 ps at SS).
+
 10. Clock tree
 ==============
 
@@ -810,7 +820,8 @@ The tree's gates are ICGx1. On the routed database the ECO stage
 than 20 ps after the mean flop arrival to ICGx2 SLVT: on run R14's routing
 stage the sprayer's credit and table gates were the latest sinks, 55 ps after
 the mean, and 108 gates so resized brought the latest flop from 352.0 to
-344.7 ps at SS on that database's extraction (run R15 makes the change).
+344.7 ps at SS on that database's extraction (runs R15 and R16 make the
+change).
 
 Clock buffers are SLVT, because each level costs 28 to 30 ps at SS and the
 insertion limit leaves no room for LVT levels. The tree is estimated with M5
@@ -823,10 +834,11 @@ register 5% of the period (47 ps) or 30 ps from the mean, and the plan uses the
 tighter 30 ps. On placement parasitics the tree of run R3 gives 337.9 ps of
 insertion, 68.7 ps of skew and 26.6 ps of port register offset at SS. On the
 congested global routes of the same run the latency reached 609.2 ps. On run
-R15's routed final database and its extraction the script reads 348.7 ps of
-insertion, 69.6 ps of skew and 25.1 ps of port register offset at SS, and
-238.2 ps, 49.9 ps and 15.1 ps at FF, so the tree without the trunk meets the
-figures, with 1.3 ps of insertion to spare.
+R16's routed final database and its extraction the script reads 347.3 ps of
+insertion, 68.0 ps of skew and 24.8 ps of port register offset at SS, and
+239.4 ps, 51.6 ps and 15.2 ps at FF (run R15: 348.7, 69.6 and 25.1 ps at SS),
+so the tree without the trunk meets the figures, with 2.7 ps of insertion to
+spare.
 
 ============================ ====== ======================= ============ =====================
 Figure                       Limit  Sinks                   Corners      Measured by
