@@ -42,7 +42,11 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM macros have a typical view only, so they take twice the margin.
+# The SRAM macros have a typical view only, so they take twice the margin:
+# 10% on the clock-to-read-data arc and 10% on the setup and hold checks of
+# their inputs. The STA scales a setup check by the late factor and a hold
+# check by the early one, so both check factors are 1.10: 0.90 on the early
+# side would shorten the hold check from 50 to 45 ps.
 # An empty list would derate every cell, so a missing Liberty stops here.
 set sram_cells [get_lib_cells {*/fakeram7_128x64 */fakeram7_256x32}]
 if {[llength $sram_cells] < 2} {
@@ -50,6 +54,8 @@ if {[llength $sram_cells] < 2} {
 }
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_delay $sram_cells
+set_timing_derate -early 1.10 -cell_check $sram_cells
+set_timing_derate -late  1.10 -cell_check $sram_cells
 
 # ---------------------------------------------------------------------------
 # Core ports on clk
