@@ -109,7 +109,7 @@ path         103:98   Entropy bits 5:0 of the arrival, 0 in a merge event
 duplicate    104      The fragment had been received before, nothing changed
 nack         105      The fragment could not be recorded and must be sent again
 out_of_range 106      The fragment lies at or past the expected count, or its
-                      sequence is 32,767 or more, nothing changed
+                      sequence is 32,767 or more, not recorded
 stale        107      The fragment belongs to the other generation of an open
                       transfer, nothing changed
 complete     108      The transfer is complete after this event
@@ -160,7 +160,9 @@ The one-bit generation tells two successive uses of a transfer number apart, and
 more. Every copy of a fragment of one use must therefore have left the network before
 the next use of the same transfer number completes. A copy that arrives later reopens
 the transfer under rule 3 of the table below, and the following use of that generation
-then loses fragments as duplicates.
+then loses fragments as duplicates. A transfer number is used again only after its
+previous use has completed, because until then a fragment of the other generation is
+stale (rule 4).
 
 4.2 Arrival rules
 -----------------
@@ -174,10 +176,14 @@ handled in the order of their rx transfers.
 #  Condition                                      Outcome
 == ============================================== =================================
 1  T is idle                                      T opens with base 0, count 0 and
-                                                  generation g, then rule 5 on
+                                                  generation g, then rule 5 on. T
+                                                  stays open also when a later
+                                                  rule gives out_of_range or nack
 2  T is complete and g equals its generation      duplicate
 3  T is complete and g differs                    T reopens with base 0, count 0
-                                                  and generation g, then rule 5 on
+                                                  and generation g, then rule 5
+                                                  on, and stays open as under
+                                                  rule 1
 4  T is open and g differs                        stale
 5  s is 32,767 or more, or the count is known     out_of_range
    and s is at or past it
@@ -213,7 +219,9 @@ in at most two blocks of 64. It has eight entries, shared by all banks. An entry
 the entry of its transfer and block, or takes a free entry. When several arrivals
 need a free entry in one cycle, they are served in the order of their update
 pipeline number, and those left without one are NACKed. An entry whose map becomes
-empty is free again.
+empty is free again. Otherwise only the completion of its transfer and rst_n free an
+entry, so a transfer that stops short of completion keeps its entries, and while
+all eight are held every fragment that needs a new entry is NACKed.
 
 Whenever an update writes a window, every overflow bit that now lies inside the
 window is moved into it and cleared from its entry. When the fragment at the new
@@ -227,10 +235,12 @@ overflow table or NACKed, and the sack bit at the base can be set.
 
 The run of an arrival covers the window as it stood before its own write moved
 overflow bits in. Bits moved in at the new base are advanced over by the merge
-operation, not by the arrival. An arrival that follows another of the same transfer in
-the next cycle can also miss the bits that the first one moved in, so its event can
-show a base that a merge event then advances. A fragment found among such bits is
-reported as a duplicate. A merge operation with nothing left to do still sends its
+operation, not by the arrival. An arrival dispatched in the cycle after another of the
+same transfer can also miss the bits that the first one moved in, so its event can
+show a base that a merge event then advances. Without contention this is an arrival
+transferred in the next cycle, and under contention it can also be one that waited
+behind the first in its bank queue. A fragment found among such bits is reported as a
+duplicate. A merge operation with nothing left to do still sends its
 event, also when an arrival completed the transfer in the meantime (the event then
 has complete set and changes nothing). Whether an allocation finds the table full can depend on the cycle in which
 another update frees an entry. An entry emptied by an update is free from the next
@@ -244,12 +254,20 @@ Where requests meet, the outcome is given in the following table.
 ============================================ =========================================
 Case                                         Outcome
 ============================================ =========================================
-Arrivals of one transfer in successive       Handled in order; each sees the update of
-cycles                                       the one before. Their ack events leave in
-                                             the same order.
+Arrivals and merge operations of one         Handled one at a time, arrivals in the
+transfer                                     order of their rx transfers, and each
+                                             sees the update of the one before. Their
+                                             ack events leave in the order handled,
+                                             so cumulative never goes back within a
+                                             generation.
 Ack events of different transfers            Order free
-A merge operation and a new arrival for the  The merge operation is handled first
-same bank
+A merge operation and an arrival for the     The merge operation goes ahead of every
+same bank                                    arrival for the bank not dispatched by
+                                             the cycle in which the update that
+                                             requests it writes back. Without
+                                             contention these are the arrivals
+                                             transferred five or more cycles after
+                                             the requesting one.
 Several overflow allocations in one cycle    Served by update pipeline number, the
                                              lowest first; free entries are taken from
                                              entry 0 upwards
@@ -267,8 +285,8 @@ in one cycle
 Latency is counted in ``clk`` cycles from the rising edge at which an rx transfer
 takes place to the first rising edge at which ``ack_valid`` is high with its event.
 Without contention (empty queues, ``ack_ready`` high, no other arrival for the same
-bank in the cycles before) it is exactly 7 cycles. A merge operation's event follows
-its arrival's event by at least four cycles.
+bank in the cycles before) it is exactly 7 cycles. Without contention, a merge
+operation's event follows its arrival's event by at least four cycles.
 
 The sustained rate is measured over 4,096 steady cycles after the first ack event.
 It is the mean, over every window of 2,048 consecutive cycles within them, of the rx
@@ -291,12 +309,16 @@ loaded from its weight, and the first enabled path at or after the pointer is pi
 in the same cycle with its credit loaded as its weight less one.
 
 The grant is valid two cycles after its request is transferred. When no path is
-enabled, ``tx_req_ready`` is low and the status bit ``no_path`` is set.
+enabled, ``tx_req_ready`` is low and the status bit ``no_path`` is set. A request that
+is waiting when no path is enabled, in the skid entry as well, is held until a path is
+enabled, and its grant then follows.
 
 An accepted feedback word adjusts the weight of its path as the following table
 gives. The minimum is at least 1, so an enabled path never reaches weight 0 through
-feedback. Credits follow a weight change at the next reload. A word transferred in
-cycle 0 changes the weight at the end of cycle 1.
+feedback. Credits follow a weight change at the next reload. For a feedback word
+transferred in cycle 0, the reload for a request transferred in cycle 1 or later uses
+the new weight. A request transferred in cycle 0 or earlier whose grant is valid two
+cycles after it uses the old weight, and one whose grant waited can have seen either.
 
 ======= =============================================
 Kind    New weight
@@ -310,9 +332,9 @@ other   unchanged
 
 The result of ECN, loss and timeout is raised to the minimum even where that is above
 the old weight, and a clean ack leaves a weight at or above the maximum unchanged. An
-APB write to a path register does not change its credit, and a disabled path keeps its
-credit. A path written with weight 0 is picked only in a reload cycle, and its credit
-stays 0.
+APB write to a path register does not change its credit. A disabled path keeps its
+credit until the next reload, which loads every credit, disabled paths included. A
+path written with weight 0 is picked only in a reload cycle, and its credit stays 0.
 
 6. Registers
 ============
@@ -342,8 +364,10 @@ Address     Name          Type Reset        Content
 0x034       GRANTS        RW   0            tx_grant transfers
 0x038       FEEDBACK      RW   0            fb transfers
 0x03C       RX_BYTES      RW   0            sum of the length field of rx transfers
-0x040+4b    STALL_BANKb   RW   0            cycles in which a descriptor for bank b
-                                            (b = 0 to 7) waits in the rx input stage
+0x040+4b    STALL_BANKb   RW   0            cycles in which the descriptor at the
+                                            head of the rx input stage is for bank b
+                                            and is held because that bank's queue is
+                                            full (b = 0 to 7)
 0x400+4i    PATHi         RW   0x00010000   15:0 entropy, 23:16 weight, 24 enable
                                             (i = 0 to 63)
 =========== ============= ==== ============ ==============================================
@@ -389,7 +413,9 @@ counters, and the ack and grant outputs. After release the tracker clears every
 context and window, 256 cycles, and then sets ``init_done``. Until then ``rx_ready``,
 ``fb_ready`` and ``tx_req_ready`` are low, ``ack_valid`` and ``tx_grant_valid`` are
 low, and an APB access ends with ``pslverr``. An access in flight when rst_n is
-asserted ends with ``pslverr`` and is not performed again.
+asserted ends with ``pslverr`` unless the core had already performed it and its
+acknowledge had reached the pclk side. It then ends normally, and a read returns the
+value read before the reset. The access is never performed again.
 
 presetn alone clears the pclk side and abandons an access in flight. A write that the
 core had already seen is performed once; one that it had not seen is lost. The core

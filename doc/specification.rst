@@ -130,16 +130,18 @@ therefore runs three reads and then three writes, which is one op every two
 cycles.
 
 Stages R to A never stall. D dispatches an op only against a free credit of the
-pipeline's result FIFO, which has four entries. A credit returns when its result
-leaves the ack merge, six cycles after dispatch. Four credits thus carry 0.67
-ops per cycle and pipeline, above the 0.5 of a bank.
+pipeline's result FIFO, which has four entries. A credit can be used again seven
+cycles after its dispatch. The ack merge picks the result in cycle 6 of the table
+above and registers the release, so a credit taken by a dispatch in cycle 1 is
+counted again at the end of cycle 7 and used in cycle 8. Four credits thus carry
+4/7 = 0.57 ops per cycle and pipeline, above the 0.5 of a bank.
 
 Pipeline p serves the banks b with b mod ``UPDATE_PIPES`` equal to p. At the
 planned value of 8 each pipeline has one bank. With fewer pipelines (down to 4)
-a pipeline serves two banks and dispatches one op per cycle. The sustained rate
-holds, and only the peak absorption over banks drops. The block is built with 4
-pipelines, the count nearest the size target after trial synthesis (section
-9.1).
+a pipeline serves two banks, which share its 0.57 ops per cycle. The sustained
+rate holds, and only the peak absorption over banks drops. The block is built
+with 4 pipelines, the count nearest the size target after trial synthesis
+(section 9.1).
 
 4. Memories
 ===========
@@ -335,10 +337,11 @@ no ECN.
 
 Each bank has a queue of four descriptors that holds the row, sequence, path,
 last, ECN and generation. A descriptor is dispatched at once when its bank queue
-is empty and its pipeline is free. Otherwise it is queued, or refused when the
-queue is full, and ``STALL_BANKb`` counts the cycle. In each pipeline the merge
-queue comes first, then the bank queue, then the bypass. Two banks on one pipeline
-take turns.
+is empty and its pipeline is free. Otherwise it is queued, or held at the head of
+the rx input stage while the queue is full. ``STALL_BANKb`` counts the cycles in
+which the descriptor at the head of the rx input stage is for bank b and is held
+because that bank's queue is full. In each pipeline the merge queue comes first,
+then the bank queue, then the bypass. Two banks on one pipeline take turns.
 
 After reset, dispatch writes zeros to row r of all context and window macros in
 all banks at once, for r from 0 to 255 (row bit 7 selects the window macro). The
@@ -1055,5 +1058,5 @@ G2, section 3).
 
 Latency without contention is 7 cycles, 6.59 ns at 941 ps, from the rx transfer
 to ``ack_valid`` (section 3). The depth mux sits inside M, so the split window
-macros add no cycle. A merge operation's event follows its arrival's event by at
-least four cycles.
+macros add no cycle. Without contention, a merge operation's event follows its
+arrival's event by at least four cycles.

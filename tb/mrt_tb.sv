@@ -1181,7 +1181,7 @@ module mrt_tb;
     for (int b = 0; b < 8; b++) send(1000 + b, 0, 0);
     wait_idle(12);
 
-    // merge event at least four cycles after its arrival's event
+    // merge event at least four cycles after its arrival's event, without contention
     t = 300;
     for (int s = 1; s < 64; s++) send_one(t, s, 0);
     send_one(t, 64, 0);
@@ -2481,7 +2481,7 @@ module mrt_tb;
     check_counters("counters");
     if (expected_counter[0] >= 32'hFFFF_FFFE) fail("bench: ARRIVALS did not wrap");
 
-    // STALL_BANKb counts waiting descriptors of its bank only
+    // STALL_BANKb counts only cycles held on its own bank's full queue
     for (int b = 0; b < 8; b++) reg_write(ADDR_STALL_BANK0 + 12'(4 * b), 0);
     for (int i = 0; i < 48; i++) send(3 + 8 * (100 + i % 12), i / 12, 0);
     settle();
