@@ -40,7 +40,7 @@ the clk pin with the block's latency inside them, and the model gives the
 earliest and latest register arrival as the clock tree path of the pin
 (section 8.3).
 
-The clock's arrival at the block's sinks on run R16's final database and its
+The clock's arrival at the block's sinks on run R17's final database and its
 extraction is given in the following table, in ps after the edge at the clk
 pin (project clock script, SRAM clock pins included; sign-off's mean over the
 registers alone in parentheses). The NIC balances the two instances and the
@@ -49,9 +49,9 @@ registers at the far end of each link against the mean.
 ====== ======== =============== ======== =====
 Corner Earliest Mean            Latest   Skew
 ====== ======== =============== ======== =====
-SS     279.2    299.2 (279.6)   347.3    68.0
-TT     .        . (224.2)       .        .
-FF     187.8    207.6 (194.5)   239.4    51.6
+SS     244.0    282.4 (263.8)   317.1    73.1
+TT     .        . (210.5)       .        .
+FF     172.0    194.4 (182.0)   223.1    51.0
 ====== ======== =============== ======== =====
 
 3. Resets
@@ -132,8 +132,8 @@ The drops of the NIC grid and of the block add, and their sum must stay within
 3% per rail. The block takes at most 2% for its own grid, from its M9 pins to
 the cells, and the NIC grid must hold the block's M9 straps within 1% of the
 supply (specification, section 11). The present grid, with M6 and M7 straps
-over the macros only, dropped 1.86% on VDD and 2.46% on VSS at 139.5 mW
-(TT, workload run) in the sign-off of run R16 (estimates on the abstract SRAM
+over the macros only, dropped 1.86% on VDD and 2.46% on VSS at 139.4 mW
+(TT, workload run) in the sign-off of run R17 (estimates on the abstract SRAM
 models, with ideal supplies on the M9 pins). VSS is over the block's 2% share,
 so until the grid is strengthened the NIC grid must hold the block's VSS
 straps within 0.54%.
@@ -156,8 +156,9 @@ netlist.
 ``make views`` builds the views into ``build/mrt/views`` from the final database
 (``6_final.odb``) and its extraction (``6_final.spef``), and ``make check_views``
 reads them back. They are listed in the following table. They have been built
-and checked on the final database of run R16, whose sign-off leaves one goal
-open (``signoff/pending``), so the block is not signed off.
+and checked on the final database of run R17. That run's sign-off misses hold
+by up to 4.3 ps on one path from ``scan_in[0]`` and leaves one
+goal open (``signoff/pending``), so the block is not signed off.
 
 ================== ============================ ==================================================
 View               File                         Content and use
@@ -180,7 +181,7 @@ SDC                mrt_func.sdc, mrt_shift.sdc  Constraints of the two modes, fo
                                                 mrt.v and mrt.spef
 Release compliance .                            Withdrawn-shape check over the netlists and the
                                                 memory set (``check_all.sh final``): none found
-                                                on run R16
+                                                on run R17
 ================== ============================ ==================================================
 
 ``mrt.gds`` and ``mrt.spef`` are links to the stage outputs. ``write_sdc`` writes
@@ -193,7 +194,7 @@ one nearest the mean clk arrival over all three.
 ------------
 
 The abstract is written with ``write_abstract_lef -bloat_occupied_layers``. Its
-content on run R16's database is given in the following table.
+content on run R17's database is given in the following table.
 
 ================= ================================================================
 Item              Value
@@ -245,25 +246,26 @@ clock-to-output tables: each is moved by the earliest less the latest arrival
 at the port for that output, clock and edge, as the session times the block
 without its derates. The earliest and the latest path end in the same port
 driver on the same net, so the move is taken as the same at every load. On run
-R16 the moves were -25.3 to -7.5 ps at SS, -19.2 to -4.9 ps at TT and -15.1
+R17 the moves were -24.8 to -7.3 ps at SS, -18.3 to -4.9 ps at TT and -14.6
 to -3.5 ps at FF.
 
-The clock tree paths of run R16's models are given in the following table,
+The clock tree paths of run R17's models are given in the following table,
 rise and fall at the clock pin, in ps.
 
 ====== ================= ================= =============== ===============
 Corner clk earliest      clk latest        pclk earliest   pclk latest
 ====== ================= ================= =============== ===============
-SS     249.4, 269.5      324.7, 352.9      47.6, 52.0      54.3, 58.7
-TT     199.9, 210.9      256.4, 274.9      37.0, 38.6      42.8, 44.5
-FF     171.0, 174.8      225.2, 240.8      31.4, 31.7      36.8, 37.2
+SS     219.1, 235.6      296.0, 320.6      47.3, 51.7      51.6, 56.0
+TT     177.7, 187.7      239.5, 255.2      36.9, 38.4      40.3, 42.0
+FF     156.1, 162.8      209.6, 222.4      31.3, 31.5      34.3, 34.8
 ====== ================= ================= =============== ===============
 
 The model leaves out the following, which flat timing with ``mrt.v``,
 ``mrt.spef`` and the SDC files covers:
 
-* The block's derates (5% on cells and wires, 10% on the SRAMs) and the clock
-  uncertainty. The NIC's own derate applies to the model's arcs.
+* The block's derates (5% on cells and wires, 10% on the SRAMs' delays and
+  input checks) and the clock uncertainty. The NIC's own derate applies to the
+  model's arcs.
 * The input edge. Setup and hold are single values found with an ideal edge
   at the pin.
 * Hold at the outputs, if the NIC reads ``mrt_CORNER.lib`` alone: that model
@@ -313,26 +315,27 @@ unchanged, and the hold uncertainty of 10 ps is the margin that the SDC gives
 every hold check of a link. Half of it is left to the model and half to the
 NIC's own clock, and setup takes the same bound.
 
-8.5 Results on run R16
+8.5 Results on run R17
 ----------------------
 
-On run R16's final database (``runs/route_r16.rst``) every part of
+On run R17's final database (``runs/route_r17.rst``) every part of
 ``make check_views`` passes. The abstract has its 464 signal pins on their
 planned edges (west 132, north 114, east 116, south 102) and its supplies on
-M9 only; the GDS and both netlists hold the block's instances; the SPEF has
-1,054 drivers without parasitics, as many as the database; both SDC files read
-without a reference outside them. The model's arcs differ from flat timing of
-the routed block as given in the following table, as model less flat in ps,
-with no port beyond the 5 ps tolerance. A positive difference means that the
-model reads better than the block.
+M9 only. The GDS and ``mrt_physical.v`` hold the block's 663,917 instances,
+and ``mrt.v`` the 106,553 that remain without fillers and tap cells. The SPEF
+has 1,131 drivers without parasitics, as many as the database, and both SDC
+files read without a reference outside them. The model's arcs differ from flat
+timing of the routed block as given in the following table, as model less flat
+in ps, with no port beyond the 5 ps tolerance. A positive difference means that
+the model reads better than the block.
 
 ============ ===== =============== =============== ===============
 Check        Ports SS              TT              FF
 ============ ===== =============== =============== ===============
 Input setup  167   -0.0 to +0.0    -0.0 to +0.0    -0.0 to +0.0
 Input hold   167   -0.0 to +0.0    -0.0 to +0.0    -0.0 to +0.0
-Output setup 222   +0.5 to +2.6    +0.4 to +2.3    +0.5 to +2.1
-Output hold  222   -2.1 to -0.4    -1.8 to -0.4    -1.9 to -0.4
+Output setup 222   +0.5 to +2.9    +0.5 to +2.6    +0.5 to +2.4
+Output hold  222   -2.4 to -0.5    -2.1 to -0.4    -2.1 to -0.4
 ============ ===== =============== =============== ===============
 
 Two changes brought the model within the tolerance. Runs R6, R11 and R13 read

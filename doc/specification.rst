@@ -747,7 +747,8 @@ buffered 33 ports (the valid and ready of rx, tx request, tx grant and ack,
 ``pready``, ``pslverr``, both resets, ``scan_out[1]`` and ``scan_out[7]``),
 and on run R15 the distance rule added 15 outputs (``ack_event[79]`` and
 ``[104]`` to ``[109]``, ``fb_ready``, ``scan_out[0]`` and ``[2]`` to ``[6]``,
-``tx_grant[59]``).
+``tx_grant[59]``). On run R17 they buffered the same ports but
+``tx_grant[59]``, whose driver was placed within 20 um of its pin (47 ports).
 
 A constant output whose tie cell stands more than 20 um from its pin gets a
 tie cell of its own beside the pin, which feeds the port's buffer, and the
@@ -756,8 +757,8 @@ reads it. Synthesis maps each constant to one tie cell for the whole block,
 and ``ack_event[79]``, bit 15 of the cumulative sequence, always 0 since a
 base ends at 32,767 (section 5.1), was fed from that cell's buffer at the
 south edge: on run R15 the buffer at its pin saw 432.5 ps of slew at SS over
-251.7 um of wire, against 320 ps. On run R16, with its own tie cell, no pin of
-the block is over the slew limit (the worst 258.2 ps at SS).
+251.7 um of wire, against 320 ps. With its own tie cell no pin of the block
+is over the slew limit, and on run R17 the worst is 276.5 ps at SS.
 
 10. Clock tree
 ==============
@@ -823,8 +824,8 @@ The tree's gates are ICGx1. On the routed database the ECO stage
 than 20 ps after the mean flop arrival to ICGx2 SLVT: on run R14's routing
 stage the sprayer's credit and table gates were the latest sinks, 55 ps after
 the mean, and 108 gates so resized brought the latest flop from 352.0 to
-344.7 ps at SS on that database's extraction (runs R15 and R16 make the
-change).
+344.7 ps at SS on that database's extraction. On run R17 the latest gated flop
+arrived 40.1 ps after the mean before the resize, and 87 gates were resized.
 
 Clock buffers are SLVT, because each level costs 28 to 30 ps at SS and the
 insertion limit leaves no room for LVT levels. The tree is estimated with M5
@@ -837,11 +838,10 @@ register 5% of the period (47 ps) or 30 ps from the mean, and the plan uses the
 tighter 30 ps. On placement parasitics the tree of run R3 gives 337.9 ps of
 insertion, 68.7 ps of skew and 26.6 ps of port register offset at SS. On the
 congested global routes of the same run the latency reached 609.2 ps. On run
-R16's routed final database and its extraction the script reads 347.3 ps of
-insertion, 68.0 ps of skew and 24.8 ps of port register offset at SS, and
-239.4 ps, 51.6 ps and 15.2 ps at FF (run R15: 348.7, 69.6 and 25.1 ps at SS),
-so the tree without the trunk meets the figures, with 2.7 ps of insertion to
-spare.
+R17's routed final database and its extraction the script reads 317.1 ps of
+insertion, 73.1 ps of skew and 17.2 ps of port register offset at SS, and
+223.1 ps, 51.0 ps and 9.3 ps at FF, so the tree without the trunk meets the
+figures, with 6.9 ps of skew to spare at SS.
 
 ============================ ====== ======================= ============ =====================
 Figure                       Limit  Sinks                   Corners      Measured by
@@ -953,9 +953,10 @@ figure exists yet.
 --------------
 
 The read path runs from the SRAM clock pin through the macro, the depth mux and
-the forward from W into the classification of M. Sign-off derates the macros by
-10% because their Liberty has only a typical view. The budget is given in the
-following table.
+the forward from W into the classification of M. The macros' Liberty has only a
+typical view, so the constraints derate their clock-to-read-data arc and the
+setup and hold checks at their inputs by 10% (50 ps in the Liberty, 55 ps with
+the derate). The budget is given in the following table.
 
 ======================================================================= ====
 Item                                                                    ps
@@ -979,7 +980,7 @@ so a read path should keep about 70 ps of slack beyond this budget. The
 forward and follow compares are made in R and registered, and the classes compare the base block with
 sequence blocks that R has already stepped down, so no subtractor follows the
 read. The address
-path into the macros has 941 - 28 - 50 = 863 ps less its clock-to-output and is
+path into the macros has 941 - 28 - 55 = 858 ps less its clock-to-output and is
 not critical.
 
 13.3 Port budgets

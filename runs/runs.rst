@@ -177,6 +177,17 @@ R16   c78bc76 (constant         global      +2.3      0           -0.1 at  none 
                                             off)                                    7; DRC    (56.2%)
                                                                                     and LVS
                                                                                     clean
+R17   d4ab981 (SRAM input       global      -14.8     -0.4        +9.9 at  none     .         110,481       route_r17.rst
+      checks derated), make     route                             FF                          (56.2%)
+      signoff from a clean      (x1.25)
+      clone                     routing     +32.3     0           -2.9 at  .        0 after   .
+                                stage                             FF                pass 5
+                                (extracted)
+                                final       +31.5     0           -4.3 at  .        0 after   110,600
+                                (sign-off)  (sign-    (sign-off)  TT, one           ECO pass  cells
+                                            off)                  endpoint          7; DRC    (56.2%)
+                                                                                    and LVS
+                                                                                    clean
 ===== ========================= =========== ========= =========== ======== ======== ========= ============= =================
 
 The function runs are recorded in ``function_b1.rst`` (bench, mutants and
@@ -189,6 +200,15 @@ History of the closure
 
 The following paragraphs tell how the closure came to its present state, the
 latest first. Each run named has its record in this folder.
+
+Run R17 (``runs/route_r17.rst``) is ``make signoff`` of commit d4ab981,
+which gives the SRAM macros' input checks the 10% margin of their delays
+(55 ps for the Liberty's 50). Every stage from the floorplan on ran again.
+The ECO's hold repair met the new checks, and setup, routing, DRC, LVS, the
+clocks and every project script pass, but sign-off found one hold miss of up
+to 4.3 ps at ``scan_in[0]``, which the flow's own timing read at +5.5 ps
+because the ECO and final stages choose the port reference register before
+the extraction is read.
 
 Run R16 (``runs/route_r16.rst``) is the first ``make signoff`` since run R6
 in which every stage, the sign-off and the project's scripts come from one
