@@ -202,7 +202,10 @@ clock script SS insertion 317.1 ps, skew 73.1 ps, port register offset 17.2
 ps, FF 223.1, 51.0 and 9.3 ps; ``check_views`` in every part, model output
 arcs within 2.9 ps of flat timing; ``check_all.sh final`` with SLVT at 3.1%
 of cells and no withdrawn shape; scan shift through 8 chains and 14,504
-flops; the reset simulation in 7 phases. Each bad input failed.
+flops; the reset simulation in 7 phases. Each bad input failed. ``make
+signoff`` then ran the same scripts after its sign-off, with the same results,
+and ended with exit status 2 after 16,437 s (4 h 34 min, peak resident memory
+38.6 GB), because the sign-off's ``SIGNOFF FAIL`` fails the target.
 
 The release run (``--release``) was not made: the hold miss and the goal
 fail it.
