@@ -156,8 +156,16 @@ a session with SS and FF loaded, the SDC read before the SPEF puts the
 reference clock at 255.9 ps at SS and 178.6 ps at FF, and the path at +8.0
 and +5.5 ps, the final stage's figures; read after it, at 245.0 and 169.6 ps,
 and the path at -2.9 and -3.4 ps. The ECO's hold repair therefore never saw
-the miss. Reading the modes after the extraction in the ECO and final stages
-mends it, but needs the scenes before the constraints and has not been run.
+the miss.
+
+The ECO stage alone was then run on a copy of R17's clone and build, with
+its scenes defined before the extraction and its modes read after it. Its
+view before the repair read the path at -3.5 ps at FF with the reference at
+169.9 ps, as sign-off does, and ``scan_in[1]`` to ``path[58].credit[5]`` at
+-13.4 ps at SS, and its hold repair met its 10 ps margin at all 82 endpoints
+with 10 buffers. The ECO's route, the final stage (which reads the SDC before
+its extraction too) and a sign-off of that change were not run, and the
+change is not in the flow.
 
 The miss stands in ``signoff/pending`` (rows ``mrt:slack:hold/func/*`` and
 ``mrt:slack:hold/shift/*``). With those rows, ``signoff run --only slack``
