@@ -54,7 +54,7 @@ The machine was a new one of the same type, with no swap space.
 1. Stages up to the final database
 ==================================
 
-Synthesis reads no SDC, so it mapped the same cells as run R16 (93,007 cells,
+Synthesis reads no SDC, and it mapped as many cells as in run R16 (93,007,
 buffers and ties aside). From the floorplan on every stage times the new
 check, so placement and the tree differ from R16's. The clock tree stage
 ended at -16.0 ps setup at SS and +6.5 ps hold at FF on placement
