@@ -44,7 +44,20 @@ read_technology
 read_scene_libraries $corner_names
 read_db [file join $build_dir 5_2_route.odb]
 set ::clock_tree_built 1
-read_modes $mode_sdc
+# The scenes are made here and the constraints read after the extraction:
+# each port whose input delay refers to a register clock pin takes that
+# register (at_mean_arrival) from the timing when the SDC is read, and
+# sign-off reads the SPEF first. On run R17's final database, the SDC read
+# ahead of the SPEF took for scan_in[0] a register whose clock arrived at
+# 178.6 ps at FF, against 169.6 ps with the SPEF read first, and its hold
+# path read +5.5 ps against sign-off's -3.4 ps; R17's ECO, which read the SDC
+# first, left that path unrepaired.
+dict for {mode files} $mode_sdc {
+  set_mode $mode
+  foreach corner [dict keys $::scene_libraries] {
+    define_scene ${mode}_$corner -mode $mode -liberty [dict get $::scene_libraries $corner]
+  }
+}
 set_parasitics
 # Nets that the repair touches are estimated from placement.
 scale_placement_wires {func_slow shift_slow}
@@ -156,6 +169,7 @@ proc upsize_late_gates {margin master_name} {
 # ---------------------------------------------------------------- timing on the routed wires
 log_step "extraction"
 extract_routed 5_3_eco_extracted
+read_modes $mode_sdc
 write_scene_slacks 5_3_eco_before
 write_timing_reports 5_3_eco_before
 

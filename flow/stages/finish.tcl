@@ -50,9 +50,18 @@ proc name_port_nets {} {
 }
 name_port_nets
 set ::clock_tree_built 1
-read_modes [dict create \
+# The constraints are read after the extraction, as sign-off reads them, so
+# that each port's reference register (at_mean_arrival) is picked on the
+# routed wires; the scenes are made here for the SPEF.
+set mode_sdc [dict create \
   func  $sdc_files \
   shift [list [file join $design_root constraints mrt_shift.sdc]]]
+dict for {mode files} $mode_sdc {
+  set_mode $mode
+  foreach corner [dict keys $::scene_libraries] {
+    define_scene ${mode}_$corner -mode $mode -liberty [dict get $::scene_libraries $corner]
+  }
+}
 set_parasitics
 
 # ---------------------------------------------------------------- fill
@@ -89,6 +98,7 @@ write_spef [file join $build_dir 6_final.spef]
 foreach scene [get_scenes *] {
   read_spef -corner $scene [file join $build_dir 6_final.spef]
 }
+read_modes $mode_sdc
 
 # ---------------------------------------------------------------- reports
 log_step "reports"
