@@ -136,7 +136,7 @@ A6   Pipeline 0 serves banks 0 and 4, whose tiles stood   Serious    Each pipeli
      block overflowed by 583,244 tracks (run F1).
 A7   With the tiles of A6 in the outline 1.5 times wider  Serious    Outline 1.5 times taller than wide, the four Run F1, plan T
      than tall, M2, M4 and M6 are 90 to 98% used and the             pipelines stacked in rows. Overflow 175,092
-     vertical layers 31 to 63%, and global routing                   tracks. Run R17 routes with no
+     vertical layers 31 to 63%, and global routing                   tracks. Run R18 routes with no
      overflows by 452,613 tracks.                                    violation.
 L1   Window macro at 4.2 mA on three M5 straps, each      Serious    M6 and M7 straps kept over the macros and    Next full sign-off (ir);
      joined to M8 only every 21.6 um: 14.5 mV in the                 their halo, joining M5 to M8 every 5.4 um.   run F2 compares the grids
@@ -246,33 +246,32 @@ for the tracker, sections 7 and 8 for the APB bridge and the resets, and section
 The rows covered by the bench, the Murphi models and placed timing have passed
 as given in the verification plan, apart from L11. Row L11 and the rows that
 wait for layout stand as given in the following table, the latter as of run
-R17 (``runs/route_r17.rst``), the latest routed database and its sign-off.
+R18 (``runs/route_r18.rst``), the latest routed database and its sign-off.
 
 ==== =========================================================================
 Case State
 ==== =========================================================================
-R7   The four-state reset simulation passed on the final netlist of run R17,
+R7   The four-state reset simulation passed on the final netlist of run R18,
      with no unknown control output in its seven phases.
 C5   As for R7.
 A4   As for R7. The simulation holds each reset for at least 100 ns.
 R8   Shift-mode setup is met in run R6; shift-mode hold missed by 234.7 ps
      at SS on the scan_en paths to the SE pins (commit 5cee29c moved the
      bound, commit 2c24a34 bounds it by the 10 ns shift period,
-     ``runs/route_g1.rst``). At the sign-off of run R17 shift-mode setup is
-     met at every corner (+750.4 ps at SS), and no scan_en path misses hold.
-     One endpoint misses hold in both modes at every corner, from scan_in[0]
-     to the SI pin of sprayer.path[23].credit[7]_reg (-3.3 ps at SS, -4.3 ps
-     at TT, -3.4 ps at FF). Slack figures are estimates on the SRAM views.
-     Open (``signoff/pending``).
+     ``runs/route_g1.rst``). At the sign-off of run R18 shift-mode setup is
+     met at every corner (+747.1 ps at SS), and hold is met in both modes at
+     every corner (+17.6 ps at SS, +11.7 at TT, +4.2 at FF), the scan_in
+     paths that run R17 missed by up to 4.3 ps included. Slack figures are
+     estimates on the SRAM views. Met.
 R10  Run R6 placed 114,530 instances against the plan's 50,000 or so, run R7
      100,221 after the changes of run F2 (specification, section 9.1).
 R12  The sign-off read a port register skew of 80.9 ps at SS against 47.05 ps
      on run R6's routed parasitics, and 53.9 ps (9 of 402 registers, the ack
      merge's outputs) after run R11's ECO; the project's clock script read
-     58.0 ps from the mean against the plan's 30 ps. Run R17: the sign-off
-     reads 16.2 ps at SS against 47.05 ps, and the project's clock script
-     17.2 ps against 30 ps. Met.
-R14  Run R17: 139.4 mW from the workload run and a static drop of 1.86% on
+     58.0 ps from the mean against the plan's 30 ps. Run R18: the sign-off
+     reads 16.3 ps at SS against 47.05 ps, and the project's clock script
+     17.3 ps against 30 ps. Met.
+R14  Run R18: 139.4 mW from the workload run and a static drop of 1.86% on
      VDD and 2.46% on VSS, estimates on the abstract SRAM models. The
      sign-off's power and IR checks passed their items. VSS stays over the 2%
      share of the integration notes (ir_share in ``signoff/pending``).
@@ -293,21 +292,21 @@ N1   Run R8 on global routes after repair: the table's map into pipeline 2
      against -384.2 ps of run R12 (-74.2 ps on a 3-pass route, with no path
      between a pipeline and the table among the 20 worst), and -264.9 ps
      after the stage's repair (R12: -297.0 ps), with 205 of 1,484 failing
-     endpoints still on the lookups' ``w_map`` registers. Run R17 meets setup
-     at every corner on sign-off's extraction, by 31.5 ps at SS (an estimate
+     endpoints still on the lookups' ``w_map`` registers. Run R18 meets setup
+     at every corner on sign-off's extraction, by 31.1 ps at SS (an estimate
      on the SRAM views) on a path inside pipeline 1 from ``w_base_mask[62]``
      to ``result_event[95]``. Met. N4, N5 and N6 stand with the trunk
      (clock_trunk in ``signoff/pending``), and the tool's tree meets the clock
-     script's figures on R17.
+     script's figures on R18.
 N9   Run R8: 105,785 placed, 111,892 after the repair on global routes; run
-     R11: 111,869, and 112,883 after its ECO; run R17: 108,013 placed and
-     110,600 after the ECO. Open.
+     R11: 111,869, and 112,883 after its ECO; run R17: 108,013 placed; run
+     R18, on R17's placement: 110,602 after the ECO. Open.
 N10  Run R8: of the 1,532 tracks of overflow left after the repair, nets of the
      ack merge and the dispatch make up most of the gcell entries. Run G1:
      with the layer adjustments of commit 419fc34 and 20 passes, global
      routing of run R8's repaired database leaves no overflow. Detailed
      routing of it (run R9) left no marker in the north after pass 5; run
      R11's of the padded placement left 11 there after pass 5, all at one
-     spot (x 58.8, y 199.8 um). Run R17 routes with no violation.
+     spot (x 58.8, y 199.8 um). Run R18 routes with no violation.
 ==== =========================================================================
 

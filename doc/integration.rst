@@ -40,7 +40,7 @@ the clk pin with the block's latency inside them, and the model gives the
 earliest and latest register arrival as the clock tree path of the pin
 (section 8.3).
 
-The clock's arrival at the block's sinks on run R17's final database and its
+The clock's arrival at the block's sinks on run R18's final database and its
 extraction is given in the following table, in ps after the edge at the clk
 pin (project clock script, SRAM clock pins included; sign-off's mean over the
 registers alone in parentheses). The NIC balances the two instances and the
@@ -49,9 +49,9 @@ registers at the far end of each link against the mean.
 ====== ======== =============== ======== =====
 Corner Earliest Mean            Latest   Skew
 ====== ======== =============== ======== =====
-SS     244.0    282.4 (263.8)   317.1    73.1
-TT     .        . (210.5)       .        .
-FF     172.0    194.4 (182.0)   223.1    51.0
+SS     244.9    282.1 (263.5)   317.5    72.6
+TT     .        . (210.2)       .        .
+FF     172.7    194.1 (181.7)   223.3    50.6
 ====== ======== =============== ======== =====
 
 3. Resets
@@ -133,7 +133,7 @@ The drops of the NIC grid and of the block add, and their sum must stay within
 the cells, and the NIC grid must hold the block's M9 straps within 1% of the
 supply (specification, section 11). The present grid, with M6 and M7 straps
 over the macros only, dropped 1.86% on VDD and 2.46% on VSS at 139.4 mW
-(TT, workload run) in the sign-off of run R17 (estimates on the abstract SRAM
+(TT, workload run) in the sign-off of run R18 (estimates on the abstract SRAM
 models, with ideal supplies on the M9 pins). VSS is over the block's 2% share,
 so until the grid is strengthened the NIC grid must hold the block's VSS
 straps within 0.54%.
@@ -156,8 +156,7 @@ netlist.
 ``make views`` builds the views into ``build/mrt/views`` from the final database
 (``6_final.odb``) and its extraction (``6_final.spef``), and ``make check_views``
 reads them back. They are listed in the following table. They have been built
-and checked on the final database of run R17. That run's sign-off misses hold
-by up to 4.3 ps on one path from ``scan_in[0]`` and leaves one
+and checked on the final database of run R18. That run's sign-off leaves one
 goal open (``signoff/pending``), so the block is not signed off.
 
 ================== ============================ ==================================================
@@ -181,7 +180,7 @@ SDC                mrt_func.sdc, mrt_shift.sdc  Constraints of the two modes, fo
                                                 mrt.v and mrt.spef
 Release compliance .                            Withdrawn-shape check over the netlists and the
                                                 memory set (``check_all.sh final``): none found
-                                                on run R17
+                                                on run R18
 ================== ============================ ==================================================
 
 ``mrt.gds`` and ``mrt.spef`` are links to the stage outputs. ``write_sdc`` writes
@@ -194,7 +193,7 @@ one nearest the mean clk arrival over all three.
 ------------
 
 The abstract is written with ``write_abstract_lef -bloat_occupied_layers``. Its
-content on run R17's database is given in the following table.
+content on run R18's database is given in the following table.
 
 ================= ================================================================
 Item              Value
@@ -246,18 +245,18 @@ clock-to-output tables: each is moved by the earliest less the latest arrival
 at the port for that output, clock and edge, as the session times the block
 without its derates. The earliest and the latest path end in the same port
 driver on the same net, so the move is taken as the same at every load. On run
-R17 the moves were -24.8 to -7.3 ps at SS, -18.3 to -4.9 ps at TT and -14.6
+R18 the moves were -25.1 to -7.3 ps at SS, -18.4 to -4.9 ps at TT and -14.7
 to -3.5 ps at FF.
 
-The clock tree paths of run R17's models are given in the following table,
+The clock tree paths of run R18's models are given in the following table,
 rise and fall at the clock pin, in ps.
 
 ====== ================= ================= =============== ===============
 Corner clk earliest      clk latest        pclk earliest   pclk latest
 ====== ================= ================= =============== ===============
-SS     219.1, 235.6      296.0, 320.6      47.3, 51.7      51.6, 56.0
-TT     177.7, 187.7      239.5, 255.2      36.9, 38.4      40.3, 42.0
-FF     156.1, 162.8      209.6, 222.4      31.3, 31.5      34.3, 34.8
+SS     219.9, 236.4      296.4, 319.9      47.4, 51.8      51.5, 56.0
+TT     178.4, 188.4      239.8, 255.4      36.9, 38.4      40.4, 42.0
+FF     156.7, 163.5      209.9, 222.6      31.3, 31.6      34.4, 34.8
 ====== ================= ================= =============== ===============
 
 The model leaves out the following, which flat timing with ``mrt.v``,
@@ -315,14 +314,14 @@ unchanged, and the hold uncertainty of 10 ps is the margin that the SDC gives
 every hold check of a link. Half of it is left to the model and half to the
 NIC's own clock, and setup takes the same bound.
 
-8.5 Results on run R17
+8.5 Results on run R18
 ----------------------
 
-On run R17's final database (``runs/route_r17.rst``) every part of
+On run R18's final database (``runs/route_r18.rst``) every part of
 ``make check_views`` passes. The abstract has its 464 signal pins on their
 planned edges (west 132, north 114, east 116, south 102) and its supplies on
-M9 only. The GDS and ``mrt_physical.v`` hold the block's 663,917 instances,
-and ``mrt.v`` the 106,553 that remain without fillers and tap cells. The SPEF
+M9 only. The GDS and ``mrt_physical.v`` hold the block's 663,914 instances,
+and ``mrt.v`` the 106,555 that remain without fillers and tap cells. The SPEF
 has 1,131 drivers without parasitics, as many as the database, and both SDC
 files read without a reference outside them. The model's arcs differ from flat
 timing of the routed block as given in the following table, as model less flat
@@ -334,8 +333,8 @@ Check        Ports SS              TT              FF
 ============ ===== =============== =============== ===============
 Input setup  167   -0.0 to +0.0    -0.0 to +0.0    -0.0 to +0.0
 Input hold   167   -0.0 to +0.0    -0.0 to +0.0    -0.0 to +0.0
-Output setup 222   +0.5 to +2.9    +0.5 to +2.6    +0.5 to +2.4
-Output hold  222   -2.4 to -0.5    -2.1 to -0.4    -2.1 to -0.4
+Output setup 222   +0.5 to +2.6    +0.5 to +2.4    +0.5 to +2.2
+Output hold  222   -2.2 to -0.5    -2.0 to -0.4    -1.9 to -0.4
 ============ ===== =============== =============== ===============
 
 Two changes brought the model within the tolerance. Runs R6, R11 and R13 read

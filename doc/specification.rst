@@ -747,7 +747,7 @@ buffered 33 ports (the valid and ready of rx, tx request, tx grant and ack,
 ``pready``, ``pslverr``, both resets, ``scan_out[1]`` and ``scan_out[7]``),
 and on run R15 the distance rule added 15 outputs (``ack_event[79]`` and
 ``[104]`` to ``[109]``, ``fb_ready``, ``scan_out[0]`` and ``[2]`` to ``[6]``,
-``tx_grant[59]``). On run R17 they buffered the same ports but
+``tx_grant[59]``). On run R18 they buffered the same ports but
 ``tx_grant[59]``, whose driver was placed within 20 um of its pin (47 ports).
 
 A constant output whose tie cell stands more than 20 um from its pin gets a
@@ -758,7 +758,7 @@ and ``ack_event[79]``, bit 15 of the cumulative sequence, always 0 since a
 base ends at 32,767 (section 5.1), was fed from that cell's buffer at the
 south edge: on run R15 the buffer at its pin saw 432.5 ps of slew at SS over
 251.7 um of wire, against 320 ps. With its own tie cell no pin of the block
-is over the slew limit, and on run R17 the worst is 276.5 ps at SS.
+is over the slew limit, and on run R18 the worst is 274.6 ps at SS.
 
 10. Clock tree
 ==============
@@ -824,7 +824,7 @@ The tree's gates are ICGx1. On the routed database the ECO stage
 than 20 ps after the mean flop arrival to ICGx2 SLVT: on run R14's routing
 stage the sprayer's credit and table gates were the latest sinks, 55 ps after
 the mean, and 108 gates so resized brought the latest flop from 352.0 to
-344.7 ps at SS on that database's extraction. On run R17 the latest gated flop
+344.7 ps at SS on that database's extraction. On run R18 the latest gated flop
 arrived 40.1 ps after the mean before the resize, and 87 gates were resized.
 
 Clock buffers are SLVT, because each level costs 28 to 30 ps at SS and the
@@ -838,10 +838,10 @@ register 5% of the period (47 ps) or 30 ps from the mean, and the plan uses the
 tighter 30 ps. On placement parasitics the tree of run R3 gives 337.9 ps of
 insertion, 68.7 ps of skew and 26.6 ps of port register offset at SS. On the
 congested global routes of the same run the latency reached 609.2 ps. On run
-R17's routed final database and its extraction the script reads 317.1 ps of
-insertion, 73.1 ps of skew and 17.2 ps of port register offset at SS, and
-223.1 ps, 51.0 ps and 9.3 ps at FF, so the tree without the trunk meets the
-figures, with 6.9 ps of skew to spare at SS.
+R18's routed final database and its extraction the script reads 317.5 ps of
+insertion, 72.6 ps of skew and 17.3 ps of port register offset at SS, and
+223.3 ps, 50.6 ps and 9.2 ps at FF, so the tree without the trunk meets the
+figures, with 7.4 ps of skew to spare at SS.
 
 ============================ ====== ======================= ============ =====================
 Figure                       Limit  Sinks                   Corners      Measured by

@@ -604,12 +604,12 @@ Floorplan and scan targets Placed database and 52% utilization, 1.5:1, halos, pi
                                                supply on M8 and M9
 ========================== =================== ================================== ========================
 
-The scripts gave the following results on run R17's final netlist and
-database (``runs/route_r17.rst``), run by ``make -k final_checks``. The scan
+The scripts gave the following results on run R18's final netlist and
+database (``runs/route_r18.rst``), run by ``make -k final_checks``. The scan
 shift simulation shifted through all eight chains, 14,504 flops, and the
 four-state reset simulation found no unknown control output in its seven
-phases. The clock tree script read 317.1 ps of insertion, 73.1 ps of skew and
-17.2 ps of port register offset at SS and 223.1 ps, 51.0 ps and 9.3 ps at FF.
+phases. The clock tree script read 317.5 ps of insertion, 72.6 ps of skew and
+17.3 ps of port register offset at SS and 223.3 ps, 50.6 ps and 9.2 ps at FF.
 ``check_all.sh final`` passed (SLVT 3.1%, no withdrawn shape, floorplan and
 scan targets), and ``make check_views`` passed in every part. Each script
 failed on its bad input in the same run.
@@ -644,7 +644,7 @@ checkout to GDS and runs the command and the project scripts.
 6. Status
 =========
 
-The sign-off of run R17 (``runs/route_r17.rst``) passed the bench, coverage
+The sign-off of run R18 (``runs/route_r18.rst``) passed the bench, coverage
 (99.74% of lines, 99.68% of branches), mutants (28 of 30, 18 of 20 in control
 logic) and the gate-level runs of every bench run on the synthesized and the
 final netlist, with the figures in the following table. The one_bank_merges
@@ -659,15 +659,12 @@ ack_latency_cycles      7           latency
 sustained_mfps          1,062.7     workload
 one_bank_mfps           531.3       one_bank
 one_bank_merges_mfps    523.3       one_bank_merges
-Simulation of all runs  10.6 s      All twelve
+Simulation of all runs  15.7 s      All twelve
 ======================= =========== ===============
 
 All figures are estimates on the abstract SRAM models. The simulation time is
-the sign-off figure ``rtl_simulation_s``.
+the sign-off figure ``rtl_simulation_s``, measured while other jobs shared the
+machine.
 
-The block is not signed off. Besides the goal, the slack check of run R17
-fails on one endpoint in both modes and at every corner. The path runs from
-``scan_in[0]`` through a hold buffer to the SI pin of
-``sprayer.path[23].credit[7]_reg`` and misses hold by 3.3 ps at SS, 4.3 ps at
-TT and 3.4 ps at FF, on a path that touches no macro. The miss stands in ``signoff/pending``
-(``mrt:slack:hold/func/*`` and ``mrt:slack:hold/shift/*``).
+The block is not signed off: the goal is the one open item of run R18's
+sign-off, whose other checks all pass.

@@ -164,8 +164,9 @@ view before the repair read the path at -3.5 ps at FF with the reference at
 169.9 ps, as sign-off does, and ``scan_in[1]`` to ``path[58].credit[5]`` at
 -13.4 ps at SS, and its hold repair met its 10 ps margin at all 82 endpoints
 with 10 buffers. The ECO's route, the final stage (which reads the SDC before
-its extraction too) and a sign-off of that change were not run, and the
-change is not in the flow.
+its extraction too) and a sign-off of that change were not run in R17.
+Commit b6399e4 puts the change into the ECO and final stages, and run R18
+(``runs/route_r18.rst``) routes and signs it off.
 
 The miss stands in ``signoff/pending`` (rows ``mrt:slack:hold/func/*`` and
 ``mrt:slack:hold/shift/*``). With those rows, ``signoff run --only slack``

@@ -188,6 +188,14 @@ R17   d4ab981 (SRAM input       global      -14.8     -0.4        +9.9 at  none 
                                             off)                  endpoint          7; DRC    (56.2%)
                                                                                     and LVS
                                                                                     clean
+R18   b6399e4 (ECO and final    ECO before  +32.3     0           -13.4 at .        .         .             route_r18.rst
+      stages read the modes     repair                            SS
+      after the extraction),    (extracted)
+      make signoff on R17's     final       +31.1     0           +4.2 at  .        0 after   110,602
+      build to routing          (sign-off)  (sign-    (sign-off)  FF                ECO pass  cells
+                                            off)                                    7; DRC    (56.2%)
+                                                                                    and LVS
+                                                                                    clean
 ===== ========================= =========== ========= =========== ======== ======== ========= ============= =================
 
 The function runs are recorded in ``function_b1.rst`` (bench, mutants and
@@ -200,6 +208,15 @@ History of the closure
 
 The following paragraphs tell how the closure came to its present state, the
 latest first. Each run named has its record in this folder.
+
+Run R18 (``runs/route_r18.rst``) is ``make signoff`` of commit b6399e4 on
+a copy of R17's clone and build, so that the stages up to detailed routing,
+whose inputs had not changed, were kept. The ECO and final stages now read
+the constraints after the extraction, as sign-off does: the ECO's view before
+its repair found the scan input hold misses (-13.4 ps at SS at ``scan_in[1]``,
+-3.5 ps at FF at ``scan_in[0]``), its repair mended them with 10 buffers, and
+the sign-off met setup and hold at every corner in both modes, leaving only
+the one-bank merge goal open.
 
 Run R17 (``runs/route_r17.rst``) is ``make signoff`` of commit d4ab981,
 which gives the SRAM macros' input checks the 10% margin of their delays
